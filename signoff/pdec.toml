@@ -1,4 +1,4 @@
-include = "signoff/pdec.limits.toml"
+include = ["signoff/pdec.limits.toml", "signoff/pdec_power.toml"]
 design = "design.json"
 
 [files]

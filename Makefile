@@ -31,6 +31,9 @@ LAYOUT_VARIABLES := BUILD_DIR=$(BUILD_DIR) FLOORPLAN_MK=$(FLOORPLAN_MK)
 LAYOUT_STEP = $(call layout,$(LAYOUT_CONFIG),$(abspath $(FLOW)),$(LAYOUT_VARIABLES) $(1))
 LAYOUT_SCRIPT = $(call layout,$(LAYOUT_CONFIG),$(abspath $(FLOW)),$(LAYOUT_VARIABLES) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3))
 
+# Rules of the hand-off views, gate-level simulations and own reports
+include $(wildcard mk/*.mk)
+
 .PHONY: platform synth floorplan place cts route final equivalence early bench lanes layout-check picture routed-picture ci clean FORCE
 
 # Content keys

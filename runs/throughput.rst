@@ -27,4 +27,4 @@ the five slice words (six with a picture start). The workload shows 49
 cycles of this over 719 macroblocks. Taking block words up to two cycles
 ahead into a short queue would hide them within the specification's 7-cycle
 latency limit. That change was not made, because it reaches into the
-start of the forwarding loop, and the miss is listed in tb/pending.
+start of the forwarding loop, and the miss is listed in signoff/pending.

@@ -1,0 +1,14 @@
+# Size reports of the routed layout
+
+# Standard-cell LEFs of the derived platform, and the SRAM LEFs that the
+# layout settings name
+SIZE_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef) \
+	$(addprefix $(PLATFORM_DIR)/lef/,$(shell grep -o '[[:alnum:]_]*\.lef' flow/config.mk))
+
+.PHONY: size-report
+
+size-report: $(FLOW)/final.done
+	@mkdir -p $(BUILD)/metrics
+	python3 scripts/size_report.py --placed-def $(FLOW)/3_place.def --final-def $(RESULTS)/6_final.def \
+		--netlist $(BUILD)/synth/$(TOP).v --floorplan $(FLOORPLAN_MK) --lef $(SIZE_LEFS) \
+		| tee $(BUILD)/metrics/size_report.txt

@@ -12,3 +12,6 @@ route-3,82a78c6 (earlier scripts),final,8,118.5,0.0,8.2,76,0,20633,66066,chains 
 route-4,82a78c6,final,8,128.4,0.0,1.8,105,0,20579,65782,each SRAM on a clock buffer of its own; 16035 hold buffers
 signoff-timing,82a78c6,final,8,135.4,,1.3,,,,65782,sign-off slack and electrical on route-4: both pass in every mode and corner; SRAM paths are estimates (typical-only views)
 ci-mutants,5ed35d0,placement,8,112.3,0.0,-254.5,,,18952,48757,make ci on a clean clone with an empty HOME: exit 0 in 32 min 36 s; bench 17 of 17; mutants 24 of 30 (open); lanes pass; equivalence EQUIVALENT; early PARTIAL; layout check passes
+route-5,fb20970,final,8,46.1,0.0,6.0,126,0,,58533,delay cells free for every hold repair; 9048 hold buffers; setup lost on clk paths
+route-6,fb20970,final,8,126.4,0.0,0.2,,0,,62223,delay cells free only on scan-input ends; 12475 hold buffers
+route-7,fac750f,final,8,128.1,0.0,4.8,97,0,,59742,hold repair in three classes (clk; rp_clk fab_clk and SRAM inputs with delay cells; scan inputs); 10220 hold buffers

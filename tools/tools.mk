@@ -1,5 +1,6 @@
 # Tools behind the Makefile's steps: gatesyn synthesizes, laypnr places and
-# routes inside OpenROAD-flow-scripts, and eqcheck proves equivalence.
+# routes inside OpenROAD-flow-scripts, eqcheck proves equivalence, and Poppy
+# runs the gate-level simulations.
 
 NUM_CORES := 4
 export NUM_CORES
@@ -46,4 +47,11 @@ EQUIVALENCE_NETLIST := tools/eqcheck_netlist.tcl
 define equivalence
 sed -e 's|@LIBERTY@|$(2)|g' tools/eqcheck.yaml > $(1)/job.yaml
 cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+endef
+
+# Simulator: four states, with specify blocks off so that a netlist runs from
+# x on the kit's cell models. It exits 1 on $error, $fatal or a failed
+# assertion. $(call simulate,LOG,TOP,SOURCES AND PLUSARGS)
+define simulate
+poppy sim -nospecify --threads $(NUM_CORES) --seed 1 --top $(2) $(3) > $(1) 2>&1
 endef

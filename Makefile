@@ -34,7 +34,7 @@ LAYOUT_SCRIPT = $(call layout,$(LAYOUT_CONFIG),$(abspath $(FLOW)),$(LAYOUT_VARIA
 # Rules of the hand-off views, gate-level simulations and own reports
 include $(wildcard mk/*.mk)
 
-.PHONY: platform synth floorplan place cts route final equivalence early bench lanes layout-check picture routed-picture ci clean FORCE
+.PHONY: platform synth floorplan place cts route final equivalence early bench lanes layout-check picture routed-picture ci power-sources signoff clean FORCE
 
 # Content keys
 # A stage runs again only when the content of its inputs changes. Each key
@@ -166,7 +166,7 @@ early: $(FLOW)/place.done
 
 # Sign-off reads the derived platform's extraction rules for its corners.
 bench: $(BUILD)/platform/done
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Floorplan and scan targets of the placed design
 LAYOUT_CHECK ?= scripts/check_layout.tcl
@@ -194,5 +194,29 @@ routed-picture: $(FLOW)/final.done
 
 ci: bench lanes place equivalence early layout-check
 
+# Feed points of the sign-off configuration, which must match the layout
+power-sources: $(FLOW)/final.done
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def $(BUILD)/pdec_power.toml
+	@cmp -s $(BUILD)/pdec_power.toml signoff/pdec_power.toml || \
+		{ echo "signoff/pdec_power.toml does not match the layout: copy $(BUILD)/pdec_power.toml over it"; exit 1; }
+
+# Whole sign-off of the routed layout, with the project's own scripts. Every
+# script runs even when one fails, and so does the command, whose figures go
+# to runs/signoff.csv. The command stands on a line of its own, since make -n
+# runs every line that calls make.
+SIGNOFF_CORES ?= 8
+SIGNOFF_SCRIPTS := power-sources views track-report size-report scan-sim reset-sim \
+	track-report-broken scan-sim-broken reset-sim-broken
+
+signoff: $(FLOW)/final.done
+	rm -f $(BUILD)/signoff_scripts.failed
+	for target in $(SIGNOFF_SCRIPTS); do \
+		$(MAKE) --no-print-directory $$target || echo $$target >> $(BUILD)/signoff_scripts.failed; \
+	done
+	status=0; signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full || status=$$?; \
+	if test -s $(BUILD)/signoff_scripts.failed; then echo "project scripts failed: $$(cat $(BUILD)/signoff_scripts.failed)"; exit 1; fi; \
+	exit $$status
+
 clean:
-	rm -rf $(KEYS) $(BUILD)/platform $(BUILD)/synth $(FLOW) $(BUILD)/equivalence $(BUILD)/signoff
+	rm -rf $(KEYS) $(BUILD)/platform $(BUILD)/synth $(FLOW) $(BUILD)/equivalence $(BUILD)/signoff \
+		$(BUILD)/views $(BUILD)/gatesim $(BUILD)/metrics

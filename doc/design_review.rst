@@ -131,3 +131,24 @@ test or run that covers it. Bench runs are named as in tb/README.rst.
      - medium
      - Placement growth budgeted, BS_LANES set after the first placement.
      - runs/strength_lanes.rst (placed count 48,757 at 8 lanes) and runs/first_route.rst (hold buffers by domain after the clock tree and global route: 16,035 in all at route-4, over the growth budget).
+   * - DR-15
+     - A P picture has two slices, deblocked across the border. The first
+       macroblock of slice 2 and its left neighbour in slice 1 use the same
+       reference picture, have no coefficients and are 8 quarter samples
+       apart, so the edge has strength 1. Prediction treats that neighbour as
+       unavailable, and strengths taken from the neighbours that prediction
+       uses would leave the edge with nothing to compare. In the same way
+       quadrant 3 of a B_Skip is predicted from A, B and C, while its left and
+       top edges border quadrants 2 and 1. A model written from the plan's
+       sentence agrees with such RTL, so the random runs with short slices
+       pass.
+     - high
+     - None needed in the RTL or the model. The slot event takes the 4x4 blocks
+       that touch the block's left and top edges, selected by position alone,
+       and masks an edge only on the picture's left or top border. The model
+       compares the blocks beside each edge, whatever their slice or
+       macroblock type.
+     - Bench run context, which ends with the strengths test (also run alone
+       as +test=strengths). Every beat of its P and B pictures is checked
+       against values worked out by hand as well as the model. Also the slice
+       case of model/model_selftest.sv.

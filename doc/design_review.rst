@@ -131,3 +131,19 @@ test or run that covers it. Bench runs are named as in tb/README.rst.
      - medium
      - Placement growth budgeted, BS_LANES set after the first placement.
      - runs/strength_lanes.rst (placed count 48,757 at 8 lanes) and runs/first_route.rst (hold buffers by domain after the clock tree and global route: 16,035 in all at route-4, over the growth budget).
+   * - DR-16
+     - A 4x4-partitioned macroblock has its last three block words taken in
+       cycles 0, 2 and 4, and mv_ready falls in cycle 3. If back-pressure
+       stopped the vector stages, the last block would never get its vector,
+       its strength beats would never leave, and a consumer that waits for
+       strengths before it takes motion would hang. Random ready patterns miss
+       it, because mv_ready always comes back.
+     - medium
+     - A block word is taken only when its motion beat has a place reserved
+       in the three-entry motion queue, counting every word between issue and
+       the queue, and the vector stages never stop. The RTL already worked
+       this way and is unchanged. doc/interface.rst now gives, for each ready,
+       the beats that still leave while it is held low.
+     - Bench run backpressure (its last part) and make lanes (the same at 2
+       and 4 lanes). It fails on a copy of the RTL in which slots without a
+       block word also wait for motion room.

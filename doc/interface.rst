@@ -62,6 +62,12 @@ A transfer on a valid/ready pair takes place in each cycle in which both are
 high at the rising clock edge. A valid, once raised, stays high with its data
 unchanged until the transfer, except under the reset of its own domain.
 
+While mv_valid, ipm_valid or bs_valid is low, its data port holds the last beat
+offered on it. The first rising edge of clk at which rst_n is low clears the
+valid and sets the data port to 0, and the port then reads 0 until its next
+beat. For example, mv_data reads 0 from power-up until the first motion beat,
+and after that beat is taken it keeps showing that beat until the next one.
+
 scan_out is driven low in the RTL. Scan chains are inserted after the
 floorplan, and scan_en and scan_mode are 0 in functional mode.
 
@@ -488,10 +494,34 @@ resume the cut stream or end it with a beat marked last.
 What consumers may wait for
 ---------------------------
 
-The three outputs are decoupled. Holding mv_ready or ipm_ready low stops
-syntax acceptance and the vector stages only. Once a macroblock's last word has
-been taken, its intra beat and its two strength beats leave whatever mv_ready
-and ipm_ready do. The strength buffer holds four macroblocks. A consumer may
-therefore hold mv_ready low until it has taken all strength beats of earlier
-macroblocks without a deadlock. A consumer must not hold bs_ready low waiting
-for motion beats of later macroblocks beyond the four buffered.
+The three outputs are decoupled. A block word is taken only when a place for
+its motion beat is free inside pdec, and a header only when its macroblock has
+a place for its intra beat and for its strength beats. A low ready therefore
+stops the taking of syntax words once those places are used up, and it stops
+nothing else. The last word of a macroblock is its intra word for an intra
+macroblock and its last block word otherwise.
+
+While one ready is held low, and the other two outputs and the fabric streams
+keep moving, these beats still leave:
+
+=========  ===================================================================
+Held low   Beats that still leave
+=========  ===================================================================
+mv_ready   the intra beat and both strength beats of every macroblock whose
+           last word has been taken
+ipm_ready  the motion beat of every block word that has been taken, and both
+           strength beats of every macroblock whose last word has been taken
+bs_ready   the motion and intra beats of the four macroblocks that follow the
+           last one whose horizontal strength beat has been taken, once their
+           words are offered and their picture start has been taken
+=========  ===================================================================
+
+A consumer may therefore hold mv_ready low until it has taken the strength beats
+of every macroblock whose last word has been taken, for example to deblock
+picture k before it takes the motion of picture k+1, and it will not deadlock.
+The same holds for ipm_ready. A consumer that holds bs_ready low must not wait
+for beats of a macroblock more than four past the last one whose strengths it
+has taken, because the strength buffer holds four macroblocks. Note that a
+picture's bank is released only after its strength beats have left. If the next
+picture has three macroblocks or fewer, the picture start after it can wait
+inside those four for a commit that software cannot make yet.

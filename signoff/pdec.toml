@@ -42,6 +42,17 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
+# Outputs and inputs that the specification leaves constant or unused
+[[allow]]
+what = "constant_output"
+names = ["bs_data[3]", "bs_data[7]", "bs_data[11]", "bs_data[15]", "bs_data[19]", "bs_data[23]", "bs_data[27]", "bs_data[31]", "bs_data[35]", "bs_data[39]", "bs_data[43]", "bs_data[47]", "bs_data[51]", "bs_data[55]", "bs_data[59]", "bs_data[63]"]
+reason = "a strength is 0 to 4 (ITU-T H.264, clause 8.7.2.1), so bit 3 of each 4-bit field of a strength beat is always 0 (doc/interface.rst, Strength beats)"
+
+[[allow]]
+what = "unread_input"
+names = ["rp_wdata[6]", "rp_wdata[7]", "rp_wdata[8]", "rp_wdata[9]", "rp_wdata[10]", "rp_wdata[11]", "rp_wdata[12]", "rp_wdata[13]", "rp_wdata[14]", "rp_wdata[15]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]", "scan_mode"]
+reason = "no register defines rp_wdata bits 6 to 15 and 27 to 31 (doc/interface.rst, Registers); scan_mode only names the mode to the chip's test controller, since the scan flops and clock gates need scan_en alone"
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

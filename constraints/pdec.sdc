@@ -130,16 +130,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
 
 # Reset pins
 # Each reset is asserted asynchronously at its pin and reaches the reset
-# synchronizers of every domain and the handshake outputs that it gates
-# (syn_ready, fab_rd_ready, fab_wr_valid, rp_ack). A reset is bounded to one
+# synchronizers of every domain and the handshake outputs of its own domain
+# (syn_ready for rst_n, fab_rd_ready and fab_wr_valid for fab_rst_n, rp_ack
+# for rp_rst_n). A partner domain sees a reset only through synchronizers, so
+# no reset pin reaches another domain's port. A reset is bounded to one
 # period of its own domain, so that those outputs fall within the cycle of
 # the pin, and removal and hold are dropped because release is synchronized.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 1666.67 -ignore_clock_latency -from [get_ports fab_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rp_rst_n]
 set_false_path -hold -from [get_ports {rst_n fab_rst_n rp_rst_n}]
-# A core reset also drops fab_rd_ready and rp_ack, which are read in their
-# own domains, so those two paths get the period of the reading domain. The
-# output delays count against these bounds too.
-set_max_delay 1666.67 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports fab_rd_ready]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports rp_ack]

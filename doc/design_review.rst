@@ -76,8 +76,8 @@ test or run that covers it. Bench runs are named as in tb/README.rst.
        gates never see the synchronous reset.
      - high
      - Handshake outputs gated by the raw resets of their own and partner
-       domains, FIFO halves held in reset until their port closes, the reset
-       ORed into every clock-gate enable.
+       domains (partner resets now as DR-17), FIFO halves held in reset until
+       their port closes, the reset ORed into every clock-gate enable.
      - Bench runs reset_core, reset_fabric and reset_port with their port monitors. The four-state reset simulation has not been run yet.
    * - DR-8
      - Level 6.2 allows 22-macroblock slices (0.9 us), while a per-slice reload
@@ -131,3 +131,45 @@ test or run that covers it. Bench runs are named as in tb/README.rst.
      - medium
      - Placement growth budgeted, BS_LANES set after the first placement.
      - runs/strength_lanes.rst (placed count 48,757 at 8 lanes) and runs/first_route.rst (hold buffers by domain after the clock tree and global route: 16,035 in all at route-4, over the growth budget).
+   * - DR-17
+     - The fabric and register master run with fab_rd_valid, fab_rd_ready and
+       rp_req high when rst_n falls just before their clock edge. fab_rd_ready
+       and rp_ack, gated by the raw rst_n, drop inside the setup window of the
+       partner's registers, which can then disagree and lose or repeat a
+       transfer. The path starts at a reset pin, so no port budget bounds it.
+     - high
+     - A partner reset reaches the fabric and register ports only through a
+       pdec_sync after its reset synchronizer. The port closes from that
+       register, and the FIFO fabric halves and the register queue take the
+       reset at the same edge. Register reads are held three rp_clk cycles
+       before rp_ack, so that read data cleared by a core reset is never
+       acknowledged. The two reset-to-port exceptions left the constraints.
+     - Bench runs reset_core, reset_fabric and reset_port with a monitor that
+       fails any change of a handshake output between edges of its clock. It
+       failed reset_core before the fix (fab_rd_ready, then rp_ack). Static
+       timing of the synthesized netlist finds no path from rst_n to
+       fab_rd_ready or rp_ack, where it found both before.
+   * - DR-18
+     - A core reset or a stream that ends early would discard up to the next
+       beat marked last, which then belongs to the next picture's stream. The
+       first B picture after power-on, and the picture behind a stream that
+       ends early or whose last beat waited in the read FIFO at a reset,
+       would get intra entries.
+     - high
+     - Already handled. The port discards after a core reset only if a read
+       stream was open at it, and the decompressor stops discarding at the
+       last beat of the damaged stream, which an early end leaves at the FIFO
+       head.
+     - Bench runs colstreams and recovery. A copy with the rule as first
+       planned hangs on the first B picture after power-on.
+   * - DR-19
+     - fab_rst_n clears both FIFO halves while eight beats of a half-written
+       reference picture wait in the write FIFO. The compressor goes on and
+       closes the stream as valid, and later B pictures decode records from
+       the middle of a gap.
+     - high
+     - Already handled. The compressor drops the rest of every reference
+       picture started before the cut, and the port closes an open stream
+       with one aborted trailer, so readers fill the rest with intra entries.
+     - Bench runs colstreams and recovery, with fab_wr_ready held low until
+       the FIFO is full. A copy whose compressor ignores the cut fails it.

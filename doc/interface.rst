@@ -450,17 +450,26 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously at the pin and released
-synchronously by a reset synchronizer.
+synchronously by a reset synchronizer. A port falls with the reset pin of its
+own domain. A partner domain's reset reaches a port only through a
+synchronizer in the port's clock, so the port closes at a rising edge of its
+own clock, and the port's own logic takes the reset at that same edge.
 
 ==========  ==================================================================
 Reset       Effect
 ==========  ==================================================================
 rst_n       Clears the tables, commit bits, status, all context and every
-            output buffer. syn_ready, fab_rd_ready and rp_ack fall in the same
-            cycle as the pin. An offered fab_wr beat is held until taken, and
-            if the write stream is open it is then closed with an aborted
-            trailer. The read side discards beats up to and including the next
-            beat marked last if a read stream was open at the port.
+            output buffer. syn_ready falls in the same cycle as the pin.
+            fab_rd_ready and rp_ack fall after the second or third rising edge
+            of their own clock that follows the pin, and the write port stops
+            taking beats from its FIFO at that edge. Transfers on those ports
+            until then count as before the reset. The fab_wr beat on offer at
+            that edge is held until taken, and if the write stream is then
+            open it is closed with an aborted trailer. If a read stream is
+            open at the port when fab_rd_ready falls, beats up to and
+            including its next beat marked last are discarded. Posted register
+            writes that have not reached the tables are lost, and a read that
+            has not been acknowledged is answered after the reset.
 fab_rst_n   Resets both FIFOs. fab_rd_ready and fab_wr_valid fall with the
             pin, which withdraws an offered write beat. A read stream that was
             started and not ended gives intra entries from the first
@@ -478,11 +487,23 @@ Both halves of each FIFO restart together after a reset, through a
 handshake between them that takes about 20 core cycles after the pin rises.
 At power-up rst_n and fab_rst_n must be asserted together.
 
-No port accepts a transfer while the logic behind it is in reset. After a
-core reset the first picture start may be offered in the first cycle after
-rst_n rises, and is taken once the reset synchronizer has released the core
-and the bank is committed. The fabric source must, after a fabric reset, either
-resume the cut stream or end it with a beat marked last.
+No port accepts a transfer while the logic behind it is in reset. For a
+partner reset that logic is the FIFO half or register queue at the port,
+which takes the reset at the edge that closes the port. Note that a read
+stream whose first beat is taken after rst_n falls and before fab_rd_ready
+falls is open when the port closes, so it is discarded to its last beat and
+the fabric source must send it again for the next picture that names it. A
+port closed for rst_n opens again only after rst_n has risen.
+
+After a core reset the first picture start may be offered in the first cycle
+after rst_n rises, and is taken once the reset synchronizer has released the
+core and the bank is committed. The fabric source must, after a fabric reset,
+either resume the cut stream or end it with a beat marked last.
+
+A reset or a stream error costs only the stream that it damaged. The
+decompressor never discards past the beat marked last of that stream, so a
+stream that ends early, or one whose last beat the port took before a core
+reset, leaves the next picture's stream intact.
 
 
 What consumers may wait for

@@ -96,6 +96,25 @@ module pdec
     .reset_out_n(core_seen_in_rp_rst_n)
   );
 
+  // The partner synchronizers above assert with the pin, at any phase of
+  // their clock. The fabric and register ports take the core reset only after
+  // one more synchronizer, so that their handshakes and the logic behind them
+  // change at their own clock edge.
+  logic fab_port_core_rst_n;
+  logic rp_port_core_rst_n;
+
+  pdec_sync u_core_reset_sync_fab (
+    .clk(fab_clk),
+    .data_in(core_seen_in_fab_rst_n),
+    .data_out(fab_port_core_rst_n)
+  );
+
+  pdec_sync u_core_reset_sync_rp (
+    .clk(rp_clk),
+    .data_in(core_seen_in_rp_rst_n),
+    .data_out(rp_port_core_rst_n)
+  );
+
   // boundary nets between units
   logic syn_ready_core;
   logic mv_in_valid;
@@ -606,7 +625,7 @@ module pdec
   pdec_regport u_regport (
     .rp_clk(rp_clk),
     .rp_rst_n(rp_domain_rst_n),
-    .core_rst_n(core_seen_in_rp_rst_n),
+    .core_rst_n(rp_port_core_rst_n),
     .scan_en(scan_en),
     .rp_req(rp_req),
     .rp_ack_core(rp_ack_core),
@@ -686,7 +705,7 @@ module pdec
     .core_fab_rst_n(fab_seen_in_core_rst_n),
     .fab_clk(fab_clk),
     .fab_rst_n(fab_domain_rst_n),
-    .fab_core_rst_n(core_seen_in_fab_rst_n),
+    .fab_core_rst_n(fab_port_core_rst_n),
     .scan_en(scan_en),
     .core_push_valid(write_push_valid),
     .core_push_ready(write_push_ready),
@@ -725,7 +744,7 @@ module pdec
     .core_fab_rst_n(fab_seen_in_core_rst_n),
     .fab_clk(fab_clk),
     .fab_rst_n(fab_domain_rst_n),
-    .fab_core_rst_n(core_seen_in_fab_rst_n),
+    .fab_core_rst_n(fab_port_core_rst_n),
     .scan_en(scan_en),
     .core_push_valid(1'b0),
     .core_push_ready(),
@@ -775,15 +794,15 @@ module pdec
     .col_entry_pop(col_entry_pop)
   );
 
-  // Handshake outputs fall with the raw reset pins of their own and partner
-  // domains, so that no port takes a transfer while the logic behind it is in
-  // reset. These paths from the reset pins are bounded in the constraints.
+  // Handshake outputs fall with the raw reset pin of their own domain, whose
+  // partner is in reset too. A partner reset closes a port only from a
+  // register of the port's clock.
   assign syn_ready = syn_ready_core & rst_n;
   assign fab_wr_valid = write_out_valid & fab_rst_n;
   assign fab_wr_data = write_out_word[63:0];
   assign fab_wr_last = write_out_word[64];
-  assign fab_rd_ready = read_in_ready & fab_rst_n & rst_n;
-  assign rp_ack = rp_ack_core & rp_rst_n & rst_n;
+  assign fab_rd_ready = read_in_ready & fab_rst_n;
+  assign rp_ack = rp_ack_core & rp_rst_n;
 
   // scan chains are stitched in the layout
   assign scan_out = 10'd0;

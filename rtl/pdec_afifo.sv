@@ -7,7 +7,8 @@
 // and the fabric half follows, so that no pointer is cleared while the other
 // half runs. After a fabric reset the core half first lets the fabric pointer
 // settle, so that the encoder learns how far the port got and the decoder can
-// drain what the port took before it pops a cut marker.
+// drain what the port took before it pops a cut marker. The fabric half sees
+// a core reset only through fab_core_rst_n, which is synchronous to fab_clk.
 module pdec_afifo #(
   parameter int WIDTH = 65,
   parameter bit FABRIC_READS = 1'b1
@@ -253,8 +254,11 @@ module pdec_afifo #(
           fab_state_next = FAB_HELD;
         end
       end
+      // The core half can finish its handshake before fab_core_rst_n has
+      // released, and a fabric half back in RUN would then close again for
+      // the same reset with no request to answer it.
       FAB_HELD: begin
-        if (!request_seen) begin
+        if (!request_seen && fab_core_rst_n) begin
           fab_state_next = FAB_DROP;
         end
       end
@@ -350,8 +354,9 @@ module pdec_afifo #(
     assign fetch_bin = fab_bin + {3'b000, out_valid && out_from_fifo};
     assign fetch_ready = fetch_bin != core_bin_seen;
     assign open_after = out_taken ? !out_word[WIDTH-1] : stream_open;
-    // No beat is fetched once rst_n is asserted, so the beat on offer at that
-    // moment is the last one of the cut stream before its aborted trailer.
+    // No beat is fetched once the core reset has reached this half, so the
+    // beat on offer then is the last one of the cut stream before its aborted
+    // trailer.
     assign load_fifo = (fab_state == FAB_RUN) && fab_core_rst_n && (!out_valid || out_taken) && fetch_ready;
     assign load_trailer = (fab_state == FAB_CLOSE) && (!out_valid || out_taken) && open_after;
     assign fab_closed = !out_valid && !stream_open;
@@ -427,8 +432,8 @@ module pdec_afifo #(
     end
 
     // fab_rd_ready is gated here by both synchronized resets as well as by the
-    // pins at the top, because the pins release two edges earlier and a beat
-    // taken then would not be counted.
+    // fabric pin at the top, because the pin releases two edges earlier and a
+    // beat taken then would not be counted.
     assign fab_in_ready = in_ready && fab_rst_n && fab_core_rst_n;
     assign fab_out_valid = 1'b0;
     assign fab_out_word = '0;

@@ -5,6 +5,8 @@
 // and no crossing is open, then goes over itself. The crossing is its own
 // four-phase handshake with pdec_regs, with reg_write, reg_addr and reg_wdata
 // held while reg_req is high and reg_rdata taken while the acknowledge is high.
+// core_rst_n is the core reset synchronized into rp_clk, so it reaches this
+// side two or three edges after the core has cleared its read data.
 module pdec_regport (
   input  logic rp_clk,
   input  logic rp_rst_n,
@@ -37,6 +39,7 @@ module pdec_regport (
   logic read_wait_q;
   logic ack_q;
   logic read_live_q;
+  logic read_capture;
   logic read_done;
   logic enqueue;
   logic queue_full;
@@ -75,7 +78,7 @@ module pdec_regport (
     end
   end
 
-  assign rp_ack_core = ack_q;
+  assign rp_ack_core = ack_q && core_rst_n;
 
   // read data
   logic rdata_clk;
@@ -83,7 +86,7 @@ module pdec_regport (
 
   pdec_clock_gate u_rdata_gate (
     .clk(rp_clk),
-    .enable(read_done || !rp_rst_n),
+    .enable(read_capture || !rp_rst_n),
     .test_enable(scan_en),
     .gated_clk(rdata_clk)
   );
@@ -165,9 +168,32 @@ module pdec_regport (
   assign dequeue = crossing_idle && (queue_count_q != 3'd0);
   assign start_read = crossing_idle && (queue_count_q == 3'd0) && read_wait_q && !read_live_q;
   assign load = dequeue || start_read;
-  // The core clears its read data as its reset starts, while our copy of the
-  // acknowledge is still high, so a read that meets a core reset is not taken.
-  assign read_done = core_rst_n && request_q && acknowledged && !write_q && read_live_q;
+  assign read_capture = core_rst_n && request_q && acknowledged && !write_q && read_live_q;
+
+  // A core reset clears the read data while our copy of the acknowledge is
+  // still high, and core_rst_n shows it here up to three edges later. We hold
+  // the captured data that long before acknowledging it, and a reset in
+  // between drops the capture so that the read is sent again.
+  localparam logic [1:0] CONFIRM_LAST = 2'd2;
+
+  logic confirm_q;
+  logic [1:0] confirm_count_q;
+
+  always_ff @(posedge rp_clk) begin
+    if (!(rp_rst_n && core_rst_n)) begin
+      confirm_q <= 1'b0;
+      confirm_count_q <= 2'd0;
+    end else if (read_capture) begin
+      confirm_q <= 1'b1;
+      confirm_count_q <= 2'd0;
+    end else if (read_done) begin
+      confirm_q <= 1'b0;
+    end else if (confirm_q) begin
+      confirm_count_q <= confirm_count_q + 2'd1;
+    end
+  end
+
+  assign read_done = confirm_q && (confirm_count_q == CONFIRM_LAST) && core_rst_n;
 
   always_ff @(posedge rp_clk) begin
     if (!core_rst_n) begin

@@ -3,20 +3,19 @@
 PDEC_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # Outline
-# Sized from the synthesized cell area at a 50% starting utilization. The
-# outline is fixed at RTL freeze, and flow/outline.tcl repeats this
-# arithmetic on a netlist. Cells of 6,963.5 um2 and the twelve SRAMs of
-# 10,134.6 um2 need a core of 34,196 um2. At 1.5:1 that is 151.0 um tall,
-# taken as 560 rows (151.2 um), a multiple of eight rows so that the north
-# SRAM row sits on the M4 track grid. The width is then 226.152 um (4,188
-# sites). The core starts 1.728 um from the west edge (32 sites and nine M7
-# track groups) and 2.16 um from the south edge (eight rows and 45 M4
-# tracks). The die is 0.192n + 0.032 um wide, so that the top's reserved M7
-# tracks stay reserved when the block is placed mirrored: n = 1,196 gives
-# 229.664 um. It is 2.16 um taller than the core at north and south,
-# 155.52 um in all.
-export DIE_AREA = 0 0 229.664 155.52
-export CORE_AREA = 1.728 2.16 227.88 153.36
+# Sized at RTL freeze from the synthesized cell area at a 50% starting
+# utilization; flow/outline.tcl repeats this arithmetic on a netlist. Cells
+# of 7,429.8 um2 and the twelve SRAMs of 10,134.6 um2 need a core of
+# 35,129 um2. At 1.5:1 that is 153.0 um tall, taken as 568 rows (153.36 um),
+# a multiple of eight rows so that the north SRAM row sits on the M4 track
+# grid. The width is then 229.068 um (4,242 sites). The core starts 1.728 um
+# from the west edge (32 sites and nine M7 track groups) and 2.16 um from
+# the south edge (eight rows and 45 M4 tracks). The die is 0.192n + 0.032 um
+# wide, so that the top's reserved M7 tracks stay reserved when the block is
+# placed mirrored: n = 1,211 gives 232.544 um. It is 2.16 um taller than the
+# core at north and south, 157.68 um in all.
+export DIE_AREA = 0 0 232.544 157.68
+export CORE_AREA = 1.728 2.16 230.796 155.52
 
 # Macro keep-outs
 # Rows stop 1 um beside and 1.08 um (four rows) above and below each SRAM.

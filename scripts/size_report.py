@@ -13,6 +13,7 @@ UTILIZATION_TOLERANCE = 2.0
 SLVT_LIMIT = 28.0
 TARGET_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.10
+ROW_GROUP = 8
 
 # The die is 192n + 32 nm wide (three 64 nm M7 tracks a group), so that the
 # top's reserved tracks stay reserved when the block is placed mirrored.
@@ -354,9 +355,12 @@ def main():
     south = plan_core[1] - plan_die[1]
     north = plan_die[3] - plan_core[3]
     proposed_area = (synth_area + synth_macro_area) / (START_UTILIZATION / 100) * 1e6
-    rows = math.ceil(math.sqrt(proposed_area / TARGET_ASPECT) / row_height)
+    # Whole groups of eight rows, so that the north SRAM row stays on the M4
+    # track grid, rounded to the nearest as flow/outline.tcl does
+    groups = round(math.sqrt(proposed_area / TARGET_ASPECT) / (ROW_GROUP * row_height))
+    rows = ROW_GROUP * groups
     proposed_height = rows * row_height
-    columns = math.ceil(proposed_area / proposed_height / site_width)
+    columns = round(proposed_area / proposed_height / site_width)
     proposed_width = columns * site_width
     proposed_groups = math.ceil((west + proposed_width + west - GROUP_OFFSET_NM) / TRACK_GROUP_NM)
     proposed_die_width = TRACK_GROUP_NM * proposed_groups + GROUP_OFFSET_NM

@@ -34,7 +34,7 @@ LAYOUT_SCRIPT = $(call layout,$(LAYOUT_CONFIG),$(abspath $(FLOW)),$(LAYOUT_VARIA
 # Rules of the hand-off views, gate-level simulations and own reports
 include $(wildcard mk/*.mk)
 
-.PHONY: platform synth floorplan place cts route final equivalence early bench lanes layout-check picture routed-picture ci power-sources signoff clean FORCE
+.PHONY: platform synth floorplan place cts route final equivalence early bench lanes layout-check picture routed-picture ci power-sources congestion-report signoff clean FORCE
 
 # Content keys
 # A stage runs again only when the content of its inputs changes. Each key
@@ -200,12 +200,17 @@ power-sources: $(FLOW)/final.done
 	@cmp -s $(BUILD)/pdec_power.toml signoff/pdec_power.toml || \
 		{ echo "signoff/pdec_power.toml does not match the layout: copy $(BUILD)/pdec_power.toml over it"; exit 1; }
 
+# Overflow of the last global route over the SRAM rows (DR-12)
+congestion-report: $(FLOW)/final.done
+	python3 scripts/congestion_macros.py $(FLOW)/reports/asap7/$(TOP)/base/congestion_post_recover_power.rpt \
+		$(RESULTS)/6_final.def $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
 # Whole sign-off of the routed layout, with the project's own scripts. Every
 # script runs even when one fails, and so does the command, whose figures go
 # to runs/signoff.csv. The command stands on a line of its own, since make -n
 # runs every line that calls make.
 SIGNOFF_CORES ?= 8
-SIGNOFF_SCRIPTS := power-sources views track-report size-report scan-sim reset-sim \
+SIGNOFF_SCRIPTS := power-sources congestion-report views track-report size-report scan-sim reset-sim \
 	track-report-broken scan-sim-broken reset-sim-broken
 
 signoff: $(FLOW)/final.done

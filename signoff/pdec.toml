@@ -42,6 +42,40 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read_fifo.core_gray", "u_read_fifo.fab_gray", "u_read_fifo.fab_state", "u_read_fifo.request", "u_regport.request_q", "u_regs.ack_q", "u_write_fifo.core_gray", "u_write_fifo.fab_gray", "u_write_fifo.fab_state", "u_write_fifo.request"]
+reason = "Gray-coded FIFO pointers, the FIFO halves' reset handshake and the register port's request and acknowledge, each through a two-stage pdec_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.reset_sync_stage1", "u_core_reset.reset_sync_stage2", "u_core_reset_in_fab.reset_sync_stage1", "u_core_reset_in_fab.reset_sync_stage2", "u_core_reset_in_rp.reset_sync_stage1", "u_core_reset_in_rp.reset_sync_stage2"]
+reason = "the core reset pin, asserted asynchronously and released through a reset synchronizer in each domain that sees it"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset.reset_sync_stage1", "u_fab_reset.reset_sync_stage2", "u_fab_reset_in_core.reset_sync_stage1", "u_fab_reset_in_core.reset_sync_stage2"]
+reason = "the fabric reset pin, released through reset synchronizers in fab_clk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rp_rst_n"]
+to = ["u_rp_reset.reset_sync_stage1", "u_rp_reset.reset_sync_stage2"]
+reason = "the register-port reset pin, released through a reset synchronizer in rp_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_fifo.g_write_stream.g_storage[*].entry_word", "u_read_fifo.g_read_stream.g_storage[*].entry_word"]
+reason = "FIFO entries, read only once the synchronized Gray write pointer shows them written and held until the synchronized read pointer frees them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.write_q", "u_regport.addr_q", "u_regport.wdata_q", "u_regs.rdata_q"]
+reason = "register-port request fields held stable while the synchronized request is high, and read data held while the synchronized acknowledge is high"
+
 # Outputs and inputs that the specification leaves constant or unused
 [[allow]]
 what = "constant_output"

@@ -15,6 +15,11 @@ stack cut to M1 to M7. It holds about 49,000 standard cells and twelve SRAMs.
 The ports, words, beats and registers are specified in doc/interface.rst, and
 the review of this plan is kept in doc/design_review.rst.
 
+The RTL was frozen at commit de71ece, after the first full pass through
+routing and sign-off and the review cases DR-15 to DR-19. From the freeze on,
+an RTL change needs a reason from a report, a review finding or a failing
+test, and the outline below was derived from that RTL.
+
 
 Throughput and sizes
 --------------------
@@ -141,7 +146,10 @@ Boundary strengths
 Strengths follow the schedule of the reference's Section 2.2. In the slot
 after a block's vector is final, the strength lanes compute the block's left
 and top edges, and for a block 8 samples wide or tall its inner edges, from the
-same neighbours that P1 selected. That is 2 edge segments for a 4x4 block, 4
+4x4 blocks that touch each edge. P1's multiplexers select them by position, so
+a neighbour in another slice, or a quadrant of the same skip or direct
+macroblock, is compared like any other, and only the picture's left and top
+borders mask an edge (DR-15). That is 2 edge segments for a 4x4 block, 4
 for an 8x4 or 4x8 block and 8 for a quadrant, so even 2 lanes finish inside
 the block's slot (2, 4 and 8 cycles). A block's right and bottom edges are the
 left and top edges of later blocks, and the top edges of a row read the
@@ -230,10 +238,15 @@ register port, rp_clk to clk and back  posted-write queue and read handshake,
 each reset into other domains          reset synchronizers
 =====================================  =======================================
 
-The handshake outputs (syn_ready, fab_rd_ready, rp_ack) are gated by the raw
-reset of their own domain and of each partner domain on their path, so they
-fall in the same cycle as the reset pin and no port accepts a transfer while
-the logic behind it is in reset.
+Each handshake output (syn_ready, fab_rd_ready, rp_ack, fab_wr_valid) is gated
+by the raw reset pin of its own domain only, so it falls in the same cycle as
+that pin. A partner reset reaches the fabric and register ports through the
+partner's reset synchronizer and one more pdec_sync of the port's clock, so the
+port closes from a register at its own clock edge, and the FIFO half or
+register queue behind it takes the reset at that edge (DR-17). A core reset
+therefore closes fab_rd_ready and rp_ack at the second or third edge of their
+own clock, and no port accepts a transfer while the logic behind it is in
+reset.
 
 
 Timing budgets
@@ -256,7 +269,12 @@ register port       5 ns          4.7 ns at 10 ns
 ==================  ============  ==============================
 
 The 300 ps hold uncertainty on rp_clk costs about 270 ps of padding on each
-rp_clk path at the fast corner, which is part of the placement growth below.
+rp_clk path at the fast corner, in shift as well as in function. Hold repair
+takes its endpoints in three classes: clk registers get plain buffers, while
+rp_clk and fab_clk registers, the SRAM inputs and the scan inputs may also take
+the kit's HBnxp67 delay cells (about 35 ps each at the fast corner), which cost
+setup that only the slower clocks and the shift paths can spare
+(runs/hold_classes.rst).
 
 
 Floorplan
@@ -285,10 +303,13 @@ tracks half a pitch off the chip's grid.
 North and south pins use M5, and east and west pins M4 or M6. No pin, wire or
 strap uses a reserved M7 track.
 
-From the synthesized cell area (about 6,960 um2) and the SRAMs (10,135 um2),
-50% utilization asks for a core of 34,200 um2. At 1.5 to 1 that is 226.2 by
-151.2 um (560 rows), and the die is 229.664 by 155.52 um, with 229.664 =
-0.192 x 1196 + 0.032. The top-line channels came out at 11.8 um, each with a
+The outline was fixed at RTL freeze (commit de71ece) from the synthesized cell
+area of that RTL, 7,429.8 um2, and the SRAMs' 10,134.6 um2. A 50% starting
+utilization asks for a core of 35,129 um2. At 1.5 to 1 that is 229.068 by
+153.36 um (568 rows, a whole number of eight-row groups so that the north SRAM
+row sits on the M4 grid), and the die is 232.544 by 157.68 um, with 232.544 =
+0.192 x 1211 + 0.032. flow/outline.tcl and scripts/size_report.py repeat the
+arithmetic on a netlist. The top-line channels came out at 11.8 um, each with a
 soft placement blockage so that the placer leaves the mouths to the read
 registers and the wires. The staging SRAMs have 521 pins each, too many for one
 8 um channel, so they stand back to back (west R0, east mirrored) with their

@@ -15,3 +15,5 @@ ci-mutants,5ed35d0,placement,8,112.3,0.0,-254.5,,,18952,48757,make ci on a clean
 route-5,fb20970,final,8,46.1,0.0,6.0,126,0,,58533,delay cells free for every hold repair; 9048 hold buffers; setup lost on clk paths
 route-6,fb20970,final,8,126.4,0.0,0.2,,0,,62223,delay cells free only on scan-input ends; 12475 hold buffers
 route-7,fac750f,final,8,128.1,0.0,4.8,97,0,,59742,hold repair in three classes (clk; rp_clk fab_clk and SRAM inputs with delay cells; scan inputs); 10220 hold buffers
+route-8,8e60876,final,8,91.1,0.0,7.4,62,0,19917,59293,RTL freeze de71ece with its outline 232.544 x 157.68 um; 9634 hold buffers
+signoff-full,8e60876,final,8,104.6,,7.2,,0,,59293,make signoff on route-8: 26 checks pass; mutants failed only on its stale pending row (26 of 30 caught); goals open (32.07 cycles per macroblock); size-report misses placed_cells

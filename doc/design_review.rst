@@ -104,7 +104,7 @@ test or run that covers it. Bench runs are named as in tb/README.rst.
      - The period is 1.66667 ns. cells stays at twice the estimate as a
        ceiling against a runaway synthesis, and the planned size is held by
        BS_LANES and the placed-count report against 49,000.
-     - signoff validate; the placed count in each run record.
+     - signoff validate; the placed count in each run record, and scripts/size_report.py (make size-report, run by make signoff) against 49,000 within 10%: 48,682 at placement and 59,293 after routing on route-8 (runs/freeze_route.rst), which misses and is listed in signoff/pending.
    * - DR-11
      - Per-slice table reloads cap the throughput.
      - high
@@ -117,20 +117,20 @@ test or run that covers it. Bench runs are named as in tb/README.rst.
      - high
      - power.sources at the strap ends, a grid with about 10% of the width per
        rail in vertical supply metal, channels of about 8 um.
-     - flow/ir_estimate.tcl in the floorplan stage, an estimate: 17.86 mV against 21 mV. signoff ir with power.sources at the strap ends and the global-route congestion over the macro rows come with the first full pass and have not been run.
+     - flow/ir_estimate.tcl in the floorplan stage, an estimate: 17.86 mV against 21 mV. signoff ir on route-8 with power.sources at the 1,194 strap ends of each rail (signoff/pdec_power.toml, written by scripts/power_sources.py and checked against the layout by make power-sources): 8.83 mV, 1.26%. Congestion over the macro rows at route-8's last global route (make congestion-report): 2 overflowing edges over the south SRAM row and none over the north row (runs/freeze_route.rst).
    * - DR-13
      - A die 0.192n um wide has its last M7 track 48 nm from the east edge, so a
        mirrored copy lands half a pitch off the chip's grid.
      - medium
      - Die width 0.192n + 0.032 um.
-     - flow/floorplan.mk (die 229.664 um = 0.192 x 1196 + 0.032) and scripts/check_layout.tcl on the placed DEF. The report on the LEF abstract at R0 and MY comes with the first full pass.
+     - flow/floorplan.mk (die 232.544 um = 0.192 x 1211 + 0.032 at the freeze) and scripts/check_layout.tcl on the placed DEF. make track-report on route-8: no shape on M8, M9, V7 or V8 and none on a reserved M7 track in the GDS and in the LEF abstract at R0 and MY (all eight counts 0); make track-report-broken shows it reading nonzero on bad copies.
    * - DR-14
      - SRAM input hold, 300 ps hold uncertainty on rp_clk, 50 ps on fab_clk
        and scan add 3,500 to 5,400 cells after synthesis, while 2 lanes save
        only 2,000.
      - medium
      - Placement growth budgeted, BS_LANES set after the first placement.
-     - runs/strength_lanes.rst (placed count 48,757 at 8 lanes) and runs/first_route.rst (hold buffers by domain after the clock tree and global route: 16,035 in all at route-4, over the growth budget).
+     - runs/strength_lanes.rst (placed count 48,757 at 8 lanes), runs/first_route.rst (hold buffers by domain after the clock tree and global route: 16,035 in all at route-4), runs/hold_classes.rst (delay cells for the slow domains, SRAM inputs and scan links: 10,220 at route-7) and runs/freeze_route.rst (9,634 at route-8, by domain). Still over the growth budget.
    * - DR-15
      - A P picture has two slices, deblocked across the border. The first
        macroblock of slice 2 and its left neighbour in slice 1 use the same

@@ -15,10 +15,11 @@ stack cut to M1 to M7. It holds about 49,000 standard cells and twelve SRAMs.
 The ports, words, beats and registers are specified in doc/interface.rst, and
 the review of this plan is kept in doc/design_review.rst.
 
-The RTL was frozen at commit de71ece, after the first full pass through
-routing and sign-off and the review cases DR-15 to DR-19. From the freeze on,
-an RTL change needs a reason from a report, a review finding or a failing
-test, and the outline below was derived from that RTL.
+The RTL was frozen at commit dc781b5, whose RTL is that of de71ece, after the
+first full pass through routing and sign-off and the review cases DR-15 to
+DR-19. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, and the outline below was derived from that
+RTL.
 
 
 Throughput and sizes
@@ -303,7 +304,7 @@ tracks half a pitch off the chip's grid.
 North and south pins use M5, and east and west pins M4 or M6. No pin, wire or
 strap uses a reserved M7 track.
 
-The outline was fixed at RTL freeze (commit de71ece) from the synthesized cell
+The outline was fixed at RTL freeze (commit dc781b5) from the synthesized cell
 area of that RTL, 7,429.8 um2, and the SRAMs' 10,134.6 um2. A 50% starting
 utilization asks for a core of 35,129 um2. At 1.5 to 1 that is 229.068 by
 153.36 um (568 rows, a whole number of eight-row groups so that the north SRAM

@@ -27,6 +27,33 @@ scripts/bench_lanes.sh             a run of an unknown test                     
 model/model_selftest.sv            one expected median changed from 7 to 8         mismatch, MODEL SELFTEST FAIL
 tb/pdec_tb.sv monitors             a stub design with one fault at a time          each monitor failed the run
 tb/pdec_tb.sv scoreboard           one expected bit flipped per output stream      mismatch on each stream
+scripts/power_sources.py           an empty file as the DEF                        "no UNITS, DIEAREA or SPECIALNETS", exit 1
+make power-sources                 the DEF of route-7 (the outline before the      "does not match the layout", exit 1
+                                   freeze) against the committed feed points
+scripts/size_report.py             SLVT masters swapped in; hold buffers and       SLVT share 100% MISS; 39,747 cells MISS; aspect
+                                   10,000 cells removed; die 229.7 x 200 um; the   and width rule MISS; starting utilization MISS;
+                                   final netlist given as the synthesized one;     exit 2 on each of the last four
+                                   a missing DEF, a cut DEF, a missing component,
+                                   SRAM LEFs left out
+scripts/track_report.py            a GDS with one M8 shape and one M7 shape on a   counts 1, exit 1 (make track-report-broken)
+                                   reserved track; an abstract with a full M7
+                                   obstruction; one 64 nm wider than the die;      mirrored count 8,830, exit 1
+                                   a cut abstract                                  exit 2
+scripts/scan_chains.py and         a chain cut, two chains swapped, a chain one    trace error and SCAN FAIL on each
+tb/gate/scan_shift_tb.sv           flop short, a clock gate's SE off scan_en       (make scan-sim-broken)
+tb/gate/reset_tb.sv                the write FIFO's out_valid without reset, in    RESET FAIL, 300 and 597 unknown samples
+                                   the RTL and in the netlist                      (make reset-sim-broken)
+scripts/congestion_macros.py       an empty report and DEF                         "no UNITS or COMPONENTS section", exit 1
+tb/pdec_tb.sv hand strengths       RTL and model masking slice borders; skip and   strengths beat mismatch against the hand values
+                                   direct quadrants given outer neighbours
+tb/pdec_tb.sv ready holds          slots without a block word waiting for motion   "mv_ready held low" hang report
+                                   room
+tb/pdec_tb.sv data-port monitor    mv clock-gate enable without reset; mv_q reset  "mv_data reads ... while mv_valid is low"
+                                   to ones; bs output gate without reset
+tb/pdec_tb.sv edge monitor         the RTL before DR-17 (ports gated by rst_n)     "fab_rd_ready changed ... between edges"
+tb/pdec_tb.sv recovery steps       the plan's first discard rule; a decompressor   watchdog hang; "not an aborted trailer"
+                                   that discards past an early last beat; a
+                                   compressor that ignores a fabric cut
 =================================  ==============================================  ===============================================
 
 The bench's monitors were tried on: syn_ready high in reset, rp_ack high in

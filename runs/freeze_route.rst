@@ -105,3 +105,23 @@ views, track-report (all eight counts 0), scan-sim (ten chains, 13,233 flops,
 no wrong or unknown bit), reset-sim (no unknown sample on the RTL or the
 netlist) and their failing-input runs passed; size-report failed on
 placed_cells_final (59,293), which is listed in signoff/pending.
+
+Tree skew bound (route-9)
+-------------------------
+
+The clk hold buffers (2,812) suggested skew, since the final report gives
+366 ps of setup skew. route-9 repeated route-8 in a build folder of its own
+with the tree builder's skew bound (CTS_ARGS with ``-max_skew 60``). The tree
+report shows that the tree was balanced already::
+
+    route-8  [INFO CTS-0901]  Latency 263.5 - 290.3 ps, skew 26.8 ps
+    route-9  [INFO CTS-0901]  Latency 266.1 - 294.9 ps, skew 28.7 ps
+    route-9  [WARNING CTS-0927] clk reaches a clock gate or divider 165.1 ps
+             before its last register. Reports count that as skew
+
+The large figure is the clock gates' enable latches, which the tree reaches
+early on purpose, not skew between registers. route-9 ended with 59,746
+standard cells and 10,309 hold buffers (setup +121.6 ps, hold +2.1 ps at the
+final report), no better than route-8, so the bound was not adopted. The clk
+hold buffers sit on short register-to-register paths that need the 10 ps
+uncertainty and the 20 ps repair margin over the tree's 27 ps of skew.

@@ -18,3 +18,4 @@ route-7,fac750f,final,8,128.1,0.0,4.8,97,0,,59742,hold repair in three classes (
 route-8,8e60876,final,8,91.1,0.0,7.4,62,0,19917,59293,RTL freeze de71ece with its outline 232.544 x 157.68 um; 9634 hold buffers
 signoff-full,8e60876,final,8,104.6,,7.2,,0,,59293,make signoff on route-8: 26 checks pass; mutants failed only on its stale pending row (26 of 30 caught); goals open (32.07 cycles per macroblock); size-report misses placed_cells
 route-9,513bf55,final,8,121.6,0.0,2.1,,0,,59746,tree skew bound -max_skew 60 ps: tree skew already 27 ps; 10309 hold buffers; not adopted
+ci-freeze,b379266,placement,8,,,,,,,48682,make ci on a clean clone with an empty HOME: exit 0 in 36 min 10 s; bench 17 of 17; coverage 98.2/96.5; mutants 26 of 30 and 19 of 20; lanes pass; equivalence EQUIVALENT; early PARTIAL; layout check passes

@@ -290,11 +290,13 @@ def main():
         for stage, (_, counts, _) in stages.items():
             print(f"{figure}_{stage} {counts[key]} ({rule})")
 
+    def core_area_um2(layout):
+        x1, y1, x2, y2 = layout["core"]
+        return (x2 - x1) * (y2 - y1) / layout["units"] ** 2
+
     # Utilization
     for stage, (layout, counts, areas) in stages.items():
-        x1, y1, x2, y2 = layout["core"]
-        units = layout["units"]
-        core_area = (x2 - x1) * (y2 - y1) / units / units
+        core_area = core_area_um2(layout)
         used = areas["cells"] + areas["taps"] + areas["macros"]
         print(f"utilization_{stage}_pct {100 * used / core_area:.1f} (cells {areas['cells']:.1f} + "
               f"taps {areas['taps']:.1f} + macros {areas['macros']:.1f} um2 over a core of {core_area:.1f} um2)")
@@ -302,7 +304,7 @@ def main():
     layout = stages["final"][0]
     units = layout["units"]
     x1, y1, x2, y2 = layout["core"]
-    core_area = (x2 - x1) * (y2 - y1) / units / units
+    core_area = core_area_um2(layout)
     start = 100 * (synth_area + synth_macro_area) / core_area
     held = abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE
     print(f"utilization_start_pct {start:.1f} (synthesized {synth_cells} cells of {synth_area:.1f} um2 + "

@@ -402,7 +402,9 @@ module pdec_afifo #(
     logic in_ready;
     logic stream_open;
     logic in_taken;
-    logic [3:0] used_next;
+    logic [3:0] used;
+    logic full_after_push;
+    logic full_after_hold;
     logic marker;
     logic core_popping;
     logic unused_write_side;
@@ -410,7 +412,14 @@ module pdec_afifo #(
     // fabric pushes, or discards to the end of an open stream while closing
     assign in_taken = fab_in_valid && in_ready && fab_rst_n && fab_core_rst_n;
     assign fab_move = in_taken && (fab_state == FAB_RUN);
-    assign used_next = fab_bin_next - core_bin_seen;
+
+    // Occupancy comes from the registered pointers alone, and a beat taken
+    // at this edge only selects between the two outcomes. The port then
+    // reaches in_ready through a multiplexer, not through the subtractor,
+    // whose full-adder arcs the timing model would otherwise have to carry.
+    assign used = fab_bin - core_bin_seen;
+    assign full_after_push = used == 4'(DEPTH - 1);
+    assign full_after_hold = used == 4'(DEPTH);
     assign fab_closed = !stream_open;
 
     always_ff @(posedge fab_clk) begin
@@ -422,7 +431,7 @@ module pdec_afifo #(
           stream_open <= !fab_in_word[WIDTH-1];
         end
         if (fab_state_next == FAB_RUN) begin
-          in_ready <= !fab_clear && (used_next != 4'(DEPTH));
+          in_ready <= !fab_clear && !(fab_move ? full_after_push : full_after_hold);
         end else if (fab_state_next == FAB_CLOSE) begin
           in_ready <= in_taken ? !fab_in_word[WIDTH-1] : stream_open;
         end else begin

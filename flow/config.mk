@@ -49,6 +49,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # so it aims 12 ps past zero.
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 12
+# clk paths take the delay cells only where this much setup slack stays
+# (flow/hold_repair.tcl), since a delay cell costs 50 to 100 ps at SS.
+export CORE_DELAY_SETUP_MARGIN = 100
 
 # Clock tree
 # Port budgets count from the mean arrival at the registers, which exists

@@ -23,10 +23,13 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 
 # Pins
-# North and south pins on M5, east and west on M4 and M6; none on M7.
+# East and west pins on M4 and M6. North and south pins are placed on M5 and
+# moved to the nearest free M7 track before global placement
+# (flow/pins_m7.tcl), since only the M7 grid survives a mirrored placement.
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 0.5
+export PRE_GLOBAL_PLACE_TCL = $(PDEC_FLOW_DIR)/pins_m7.tcl
 
 # Hooks
 export POST_FLOORPLAN_TCL = $(PDEC_FLOW_DIR)/post_floorplan.tcl

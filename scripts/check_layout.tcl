@@ -403,8 +403,8 @@ if {$layer_misses == 0} {
 
 # Pin sides
 set sides {
-  north M5 {rp_* clk rst_n scan_*}
-  south M5 {fab_*}
+  north M7 {rp_* clk rst_n scan_*}
+  south M7 {fab_*}
   east {M4 M6} {mv_* ipm_* bs_*}
   west {M4 M6} {syn_*}
 }

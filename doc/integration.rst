@@ -283,6 +283,67 @@ at R0 and at MY. Every count must be 0:
     lef_mirrored_reserved_shapes 0
 
 
+Chip harness
+------------
+
+``make harness`` places the abstract in a small chip of its own and checks it
+as an integrator would, from the views and the derived platform alone
+(harness/, runs/harness.rst). The die is 284.384 by 209.52 um, with the block
+25.92 um in from its south-west corner, a multiple of the 192 nm
+reserved-track pitch, once at R0 and once at MY. Every block pin gets a
+harness register beyond the edge that Pins gives it (west and east swap at
+MY), a chip net runs on each of the 1,212 reserved M7 tracks over the block,
+and a VSS ring inside a VDD ring feeds every strap end through an M7 stub.
+The router's own check must find nothing, and the port paths are timed with
+the models in both modes at SS and FF, with the uncertainties above and 5%
+derates.
+
+The harness registers take their clock at the block's mean register arrival
+(Port budgets), while the block's clock pins take the edge through the
+harness wire, and the models' arcs count from there. Note that an ideal clock
+at a block clock pin is moved early by the model's clock tree path instead
+(by 157 ps at SS for clk), so a chip that times with ideal clocks must run its
+own registers at 0 rather than at the mean, or it counts the tree twice.
+
+==================================  ====================  ====================
+Check (make harness)                R0                    MY
+==================================  ====================  ====================
+pins reached from their edge        619 of 619            382 of 619
+pins off the chip's tracks          0                     237
+chip nets straight on their tracks  1,212 of 1,212        1,212 of 1,212
+straps reached at both ends         597 VDD, 597 VSS      597 VDD, 597 VSS
+router violations                   0                     0
+worst setup, func and shift at SS   +627.6, +7,965.4 ps   +627.2, +7,965.3 ps
+worst hold at SS and FF             +49.3, +6.6 ps        +49.2, +6.6 ps
+==================================  ====================  ====================
+
+At MY the north and south pins (all 237 on M5) lie 8 nm east of the M5
+tracks that they sit on at R0. Because the block is 32 nm wider than a
+multiple of 48 nm, a pin at 12 + 48 i nm from the block's west edge lands at
+20 + 48 j nm from the die's west edge after MY, with the block at a multiple
+of 192 nm as the reserved tracks need. clk, for example, lies at
+131.000 to 131.024 um in the harness at MY, beside the track at 131.004 um.
+The router finds no way into those pins on the kit's grid. With the chip's M5
+tracks at 20 + 48 i nm the harness at MY routed with no violation and every
+other check passed, so a chip that places pdec only at MY must move its M5
+tracks that way, and a chip that places it both ways cannot serve both on one
+M5 grid.
+
+The models time 33 ports in neither mode, and the chip may leave them
+untimed: scan_en and scan_mode, which each mode holds constant, bit 3 of every
+bs_data field (bs_data[3], [7] and so on to [63]), which is always 0 because
+strengths run from 0 to 4, and rp_wdata[15:6] and rp_wdata[31:27], which no
+register field uses. Every other input has setup and hold arcs, but the
+reset pins, which have setup (recovery) only, and every other output has a
+clock-to-output arc.
+
+The abstract leaves open every M7 track over the block that the block does
+not use, not only the reserved ones. With a reserved track blocked, the
+harness's router moved that chip net onto a free track of the block 1.472 um
+away without a violation, so the chip's own rules must keep its M7 routes over
+pdec on the reserved tracks.
+
+
 Scan
 ----
 
@@ -343,6 +404,8 @@ make platform-check          the derived platform, for any trace of M8, M9, V7,
 make track-report-broken     the track report on damaged copies, which must fail
 make liberty-check-broken    the Liberty check on damaged models, which must fail
 make platform-check-broken   the platform check on damaged copies, which must fail
+make harness                 the chip harness at R0 and MY (Chip harness)
+make harness-broken          each harness check on a damaged view, which must fail
 ===========================  =====================================================
 
 
@@ -360,3 +423,6 @@ checks. Open for the integrator:
   the chip's own flat timing of the block's paths decides.
 * The SRAM views are typical only, so the SRAMs' timing at SS and FF, their
   power and the IR drop they cause are estimates.
+* At MY the 237 M5 pins of the north and south edges lie 8 nm off the M5
+  grid that serves R0, so the chip must move its M5 tracks to
+  20 + 48 i nm for a block at MY (see Chip harness).

@@ -21,6 +21,7 @@ Each record below gives the cause and the fix.
 * hold_growth.rst: the hold-buffer growth after placement, cause by cause
 * views.rst: the hand-off views and their checks
 * release.rst: the closing sign-off run of the release layout
+* harness.rst: the chip harness on the hand-off views, at R0 and MY
 
 Time of make ci
 ---------------

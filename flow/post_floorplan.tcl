@@ -81,3 +81,6 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "Scan flops: $swapped swapped, $kept synchronizer stages kept"
+
+# Adders off the port paths
+source [file join [file dirname [info script]] port_adders.tcl]

@@ -238,8 +238,9 @@ congestion-report: $(FLOW)/final.done
 # runs every line that calls make.
 SIGNOFF_CORES ?= 8
 SIGNOFF_SCRIPTS := power-sources congestion-report views track-report liberty-check platform-check \
-	size-report scan-sim reset-sim \
-	track-report-broken liberty-check-broken platform-check-broken scan-sim-broken reset-sim-broken
+	size-report scan-sim reset-sim harness \
+	track-report-broken liberty-check-broken platform-check-broken scan-sim-broken reset-sim-broken \
+	harness-broken
 
 signoff: $(FLOW)/final.done
 	rm -f $(BUILD)/signoff_scripts.failed
@@ -252,4 +253,4 @@ signoff: $(FLOW)/final.done
 
 clean:
 	rm -rf $(KEYS) $(BUILD)/platform $(BUILD)/synth $(FLOW) $(BUILD)/equivalence $(BUILD)/signoff \
-		$(BUILD)/views $(BUILD)/gatesim $(BUILD)/metrics $(BUILD)/platform_broken
+		$(BUILD)/views $(BUILD)/gatesim $(BUILD)/metrics $(BUILD)/platform_broken $(BUILD)/harness

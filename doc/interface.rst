@@ -185,6 +185,36 @@ A gap has three further effects:
   entries that such a picture leaves are dropped when it ends, so the next
   picture takes its own.
 
+Slices that go back
+~~~~~~~~~~~~~~~~~~~
+
+The Main and High profiles send the slices of a picture in increasing address
+order. Arbitrary slice order is a Baseline tool, and pdec does not follow it.
+A slice goes back when its first_mb_in_slice is at or below the address of a
+macroblock that the picture has already decoded (a dropped header does not
+count). Such a slice is not decoded. Its two slice start words are taken as
+usual, and part 0 of a B slice is still checked for STATUS.col_list. Every
+header of the slice is then dropped and sets STATUS.syntax, and so is every
+block and intra word after it, as a word that no macroblock expects. The next
+slice start is judged by the same rule, so a slice that follows the dropped
+one and starts above the last macroblock decoded is decoded as usual.
+
+A dropped slice leaves no trace besides STATUS.syntax. Its macroblocks take no
+staging entry, give no beats or record and write nothing into the top line,
+so the beats, staging entries and write stream of the picture, and the release
+of its bank, are those of the same stream without that slice. The picture
+ends as before, after its macroblock of address width x height - 1 or at the
+next picture start.
+
+For example, take a picture of 5 by 3 macroblocks whose slices start at
+addresses 0, 3 and 6 with 6, 2 and 9 macroblocks. The slice at 3 goes back,
+because macroblocks 0 to 5 were decoded, so its two headers are dropped and
+set STATUS.syntax. The beats cover addresses 0 to 14 once each, and the write
+stream of a reference picture holds 15 records. A slice at 2 after one at 8
+of 3 macroblocks goes back as well, although addresses 2 to 7 were never sent,
+while a slice at 8 after one at 2 of 4 macroblocks leaves a gap (see Slices
+that leave gaps) and is decoded.
+
 Macroblock header
 ~~~~~~~~~~~~~~~~~
 

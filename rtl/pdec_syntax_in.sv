@@ -790,6 +790,8 @@ module pdec_syntax_in
 
   logic [MB_ADDR_BITS-1:0] part0_first;
   logic [MB_ADDR_BITS-1:0] expected_addr;
+  logic [MB_ADDR_BITS-1:0] resume_addr;
+  logic part0_back;
   logic [10:0] divide_trial;
 
   assign part0_first = spare.first_mb;
@@ -813,11 +815,27 @@ module pdec_syntax_in
       divide_dividend <= '0;
       divide_width <= '0;
       part0_jump <= 1'b0;
+      part0_back <= 1'b0;
+      resume_addr <= '0;
     end
     else begin
-      // whether a slice part 0 in the link leaves the expected address
+      // whether a slice part 0 in the link leaves the expected address, or goes
+      // back to one that the picture has decoded
       part0_jump <= link_data[110:93] != expected_addr;
-      if (part0_step) begin
+      part0_back <= link_data[110:93] < resume_addr;
+      if (picture_take) begin
+        resume_addr <= '0;
+      end
+      else if (header_step) begin
+        resume_addr <= next_addr + 1'b1;
+      end
+
+      // A slice that goes back is not followed: its headers are dropped and the
+      // position stays where the last decoded slice left it.
+      if (part0_step && part0_back) begin
+        slice_outside <= 1'b1;
+      end
+      else if (part0_step) begin
         since_first <= '0;
         next_addr <= part0_first;
         slice_outside <= 1'b0;

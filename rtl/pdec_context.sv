@@ -115,38 +115,39 @@ module pdec_context
     top_code_second = '0;
     corner_code = '0;
 
+    // Indexes are as wide as their codes, 4 bits for 16 sources and 5 for 21.
     if (x4 == 2'd0) begin
-      left_code_first[12 + int'(y4)] = 1'b1;
-      if (y4 != 2'd3) left_code_second[13 + int'(y4)] = 1'b1;
+      left_code_first[4'd12 + 4'(y4)] = 1'b1;
+      if (y4 != 2'd3) left_code_second[4'd13 + 4'(y4)] = 1'b1;
     end
     else begin
-      left_code_first[int'(x4) - 1 + 3 * int'(y4)] = 1'b1;
-      if (y4 != 2'd3) left_code_second[int'(x4) - 1 + 3 * (int'(y4) + 1)] = 1'b1;
+      left_code_first[4'(x4) - 4'd1 + 4'd3 * 4'(y4)] = 1'b1;
+      if (y4 != 2'd3) left_code_second[4'(x4) - 4'd1 + 4'd3 * (4'(y4) + 4'd1)] = 1'b1;
     end
 
     if (y4 == 2'd0) begin
-      top_code_first[12 + int'(x4)] = 1'b1;
-      if (x4 != 2'd3) top_code_second[13 + int'(x4)] = 1'b1;
+      top_code_first[4'd12 + 4'(x4)] = 1'b1;
+      if (x4 != 2'd3) top_code_second[4'd13 + 4'(x4)] = 1'b1;
     end
     else begin
-      top_code_first[int'(x4) + 4 * (int'(y4) - 1)] = 1'b1;
-      if (x4 != 2'd3) top_code_second[int'(x4) + 1 + 4 * (int'(y4) - 1)] = 1'b1;
+      top_code_first[4'(x4) + 4'd4 * (4'(y4) - 4'd1)] = 1'b1;
+      if (x4 != 2'd3) top_code_second[4'(x4) + 4'd1 + 4'd4 * (4'(y4) - 4'd1)] = 1'b1;
     end
 
     if (!issue_use_corner) begin
       if (y4 == 2'd0) begin
-        if (right < 3'd4) corner_code[12 + int'(right)] = 1'b1;
+        if (right < 3'd4) corner_code[5'd12 + 5'(right)] = 1'b1;
         else corner_code[16] = 1'b1;
       end
       else if (right < 3'd4) begin
-        corner_code[int'(right) + 4 * (int'(y4) - 1)] = 1'b1;
+        corner_code[5'(right) + 5'd4 * (5'(y4) - 5'd1)] = 1'b1;
       end
     end
     else begin
       if (x4 == 2'd0 && y4 == 2'd0) corner_code[17] = 1'b1;
-      else if (x4 == 2'd0) corner_code[17 + int'(y4)] = 1'b1;
-      else if (y4 == 2'd0) corner_code[11 + int'(x4)] = 1'b1;
-      else corner_code[int'(x4) - 1 + 4 * (int'(y4) - 1)] = 1'b1;
+      else if (x4 == 2'd0) corner_code[5'd17 + 5'(y4)] = 1'b1;
+      else if (y4 == 2'd0) corner_code[5'd11 + 5'(x4)] = 1'b1;
+      else corner_code[5'(x4) - 5'd1 + 5'd4 * (5'(y4) - 5'd1)] = 1'b1;
     end
   end
 

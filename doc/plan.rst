@@ -37,6 +37,18 @@ taken up to 3 edges ahead of their  against at most 32, because slice and pictur
 slots, one register less from P2    starts cost up to 5 and 6 cycles behind a
 to the motion port, slice state     quadrant of 4x4 blocks (Throughput and sizes,
 double-buffered                     DR-22 to DR-27)
+an intra word offered as its        the one miss of release 1.0: an intra
+header leaves the link starts the   macroblock behind a 4x4 quadrant, with a
+macroblock on that edge, like a     picture start and a slice start in front of
+first block word                    it, started 1 cycle late (Slice and picture
+                                    starts)
+selection indexes of the context    synthesis report: five writes whose index was
+as wide as their codes              wider than its array
+a slice that goes back to a         specification: the case was open, and the RTL
+decoded address is not decoded      decoded such a slice again, so the picture took
+                                    more staging entries than it has, and its
+                                    write stream held more records than a reader
+                                    expects
 ==================================  ===============================================
 
 
@@ -152,8 +164,8 @@ or when the ring has run empty, waits in the link until the entry arrives and
 its run reaches quadrant 3. Other headers do not wait for the engine, and
 STATUS.col_map is set only when P1 uses a quadrant whose search failed.
 
-A picture start costs nothing in the same window when the next macroblock is
-an inter one (an intra one is covered below). Its bank must already be
+A picture start costs nothing in the same window, whatever the next
+macroblock (for an intra one see below). Its bank must already be
 committed, which software does while the previous picture decodes (a late
 commit still holds syn_ready low, as before). The top-line read for macroblock
 (0, 0) of the new picture is started during the last macroblock of the old one,
@@ -185,12 +197,20 @@ waits while a header of the previous slice waits for its slot, which only an
 intra macroblock's header and intra word can do, and its 32 cycles then leave
 the link more time than it needs.
 
-An intra macroblock needs its header and its intra word before its first
-slot, one word more than an inter macroblock, whose first block word comes on
-the slot's own edge. Its slot may begin on the edge the intra word leaves the
-link, so a slice start in front of it still costs nothing. With a picture
-start as well, the intra macroblock starts 1 cycle late, at most once a
-picture.
+An intra macroblock needs its header and its intra word by its first slot, one
+word more than an inter macroblock, whose first block word comes on the slot's
+own edge. With a picture start and a slice start in front of it, the intra word
+is on the link at edge 2 of the table above, where an inter macroblock's first
+block word would be. So the intra word is taken like a first block word: when
+the header leaves the link on an edge at which the first slot can begin, the
+intra word offered on that edge is taken with it, its fields go straight from
+the input into the sequencer's record, and the slot begins on that edge. The
+word still lands in the link register, marked as used, and leaves it on the
+next edge. An intra word that comes later, or one behind a header that leaves
+the link before the slot is free, goes the old way: it leaves the link on the
+edge after its take into the held record, and the slot may begin on that edge.
+Either way an intra macroblock costs no cycle behind a 4x4 quadrant, with or
+without a picture start, and it has no motion beat whose latency could grow.
 
 The workload run sends picture starts every 120 macroblocks, a thousand times
 more often than an 8K stream, and that is harsher than the stream only if

@@ -399,11 +399,13 @@ module pdec_mvp_ctrl
 
   // The fast plan is chosen whenever no macroblock is waiting, which is the only
   // time a fast start can happen, so neither the take nor the choice waits for it.
+  // An intra macroblock's first operation needs no word, so it comes from the decode.
   op_plan_t plan_normal;
   op_plan_t plan_fast;
   assign from_next = !record_active;
   assign plan_normal = from_next ? plan_next : plan_current;
-  assign plan_fast = first_plan(link_word, record_decoded.slice_b);
+  assign plan_fast = record_decoded.intra_kind != INTRA_NONE ? plan_op(record_decoded, 2'd0, 2'd0)
+                                                             : first_plan(link_word, record_decoded.slice_b);
   assign plan = op_exists ? plan_normal : plan_fast;
   assign op_exists = record_active || record_next_valid;
   assign slot_free = slot_timer == 3'd0;
@@ -460,7 +462,8 @@ module pdec_mvp_ctrl
     end
   end
 
-  // a header leaving the link can start its macroblock on the same edge
+  // a header leaving the link can start its macroblock on the same edge, with its
+  // first block word or its intra word
   assign fast_ready = !record_active && !record_next_valid && slot_free && word_room
                       && window_settled && record_decoded.x == held_x && record_decoded.y == held_y;
 

@@ -1,8 +1,9 @@
 // Syntax link, picture and slice state, and macroblock headers.
 // Every word lands in the link register. A block word enters when the sequencer
 // can start its slot, or up to three edges ahead into the sequencer's word queue,
-// and leaves on the next edge, while other words wait there until their state
-// can take them, or are dropped. Picture and slice state is double-buffered, so
+// and leaves on the next edge, and so does an intra word that starts its
+// macroblock on the edge its header leaves. Other words wait there until their
+// state can take them, or are dropped. Picture and slice state is double-buffered, so
 // the next slice or picture is taken while the last macroblock of the previous
 // one is still in its slots.
 module pdec_syntax_in
@@ -450,7 +451,7 @@ module pdec_syntax_in
   assign link_picture = link_valid && link_kind == KIND_PICTURE;
   assign link_slice = link_valid && link_kind == KIND_SLICE;
   assign link_header = link_valid && link_kind == KIND_HEADER;
-  assign link_intra = link_valid && link_kind == KIND_INTRA;
+  assign link_intra = link_valid && !link_op && link_kind == KIND_INTRA;
   assign link_part = link_data[124:122];
 
   assign spare_claimed = record_valid && record_new_slice;
@@ -503,11 +504,27 @@ module pdec_syntax_in
                                          : (!inter_header_take || fast_ready));
   assign link_take = syn_valid && syn_ready_core;
   assign block_taken = link_take && (block_mode || inter_header_take) && syn_data[127:125] == KIND_BLOCK;
-  assign fast_issue = inter_header_take && block_taken;
 
   // an inter header that is taken leaves with its first block word exactly when this holds
   assign fast_word = !header_intra && fast_ready && syn_valid && syn_data[127:125] == KIND_BLOCK;
-  assign record_decoded = decoded;
+
+  // An intra header leaves with its intra word in the same way, and its macroblock starts
+  // on that edge with the word's fields taken straight from the input. Behind a 4x4
+  // quadrant the link has no edge to spare for the intra word between the header and the
+  // first slot, once a picture start and a slice start have come before it.
+  logic fast_intra_word;
+  logic intra_fast_take;
+  assign fast_intra_word = header_intra && fast_ready && syn_valid && syn_data[127:125] == KIND_INTRA;
+  assign intra_fast_take = header_take && fast_intra_word;
+  assign fast_issue = (inter_header_take && block_taken) || intra_fast_take;
+
+  always_comb begin
+    record_decoded = decoded;
+    if (header_intra) begin
+      record_decoded.chroma = syn_data[65:64];
+      record_decoded.intra_field = syn_data[63:0];
+    end
+  end
 
   // link register
   pdec_clock_gate u_gate_link (
@@ -529,7 +546,7 @@ module pdec_syntax_in
     else begin
       link_valid <= link_take || (link_valid && !link_consume);
       if (link_take) begin
-        link_op <= block_taken;
+        link_op <= block_taken || intra_fast_take;
       end
       else if (link_consume) begin
         link_op <= 1'b0;
@@ -1026,8 +1043,8 @@ module pdec_syntax_in
       header_pop <= header_take && entry_ready;
       header_step <= header_take;
       if (header_take) begin
-        record_valid <= !fast_word;
-        record_intra_wait <= header_intra;
+        record_valid <= !fast_word && !fast_intra_word;
+        record_intra_wait <= header_intra && !fast_intra_word;
         record_new_slice <= slice_complete;
         record_new_picture <= picture_next_valid;
         words_left <= header_intra ? 5'd0 : (fast_word ? decoded_words_less : decoded_words);

@@ -281,14 +281,16 @@ test or run that covers it. Bench runs are named as in tb/README.rst.
      - An intra macroblock's first slot may begin on the edge its intra word
        leaves the link, with the word's fields taken from the link register,
        so a slice start before it costs nothing. With a picture start as well
-       it starts 1 cycle late, at most once a picture. Both documents state
-       that cost, and the old 2-cycle sentence is gone.
+       it started 1 cycle late in release 1.0. Since then an intra word
+       offered on the edge its header leaves the link is taken like a first
+       block word, and the slot begins on that edge, so that case costs
+       nothing either.
      - Bench run workload, starts step: an intra macroblock after a slice
        start behind 4x4 quadrants, a P picture that starts with an intra
-       macroblock behind a 4x4 quadrant (1 cycle, as stated), and intra
-       macroblocks between P_8x8 ones with a 4x4 quadrant 3 with slice starts
-       between. A copy whose intra macroblock waits for the registered intra
-       word fails it (65 cycles over two macroblocks).
+       macroblock behind a 4x4 quadrant, and intra macroblocks between P_8x8
+       ones with a 4x4 quadrant 3 with slice starts between, each on the
+       32-cycle cadence, and the intra starts step behind sixteen 4x4 blocks.
+       The release 1.0 intake fails them (65 cycles over two macroblocks).
    * - DR-25
      - A picture start cuts off a macroblock while blocks 12 and 13 wait ahead
        of their slots. Issued after the picture start, block 13 would be

@@ -102,3 +102,72 @@ whole block, worst endpoint                     +139.1 ps
 
 Not run on the changed RTL: clock tree, routing, the routed sign-off and the
 gate-level scan and reset simulations.
+
+
+Intra start behind a 4x4 quadrant (2b5a019)
+-------------------------------------------
+
+Release 1.0 missed the cadence in one place. An intra macroblock right behind
+a quadrant of 4x4 blocks, with a picture start and a slice start in front of
+it, started 1 cycle late. Counted from the slot of the last 4x4 block (edge
+0), the last block word is taken at -3, the picture start at -2, the slice
+words at -1 and 0 and the header at 1, so the intra word can be taken at 2
+at the earliest, the edge the first slot is due. The 1.0 intake began the
+slot only on the edge the intra word left the link, 3.
+
+Taking the words further ahead does not fit. The last block word would have
+to be taken at -4, and its beat would then leave 8 cycles after it, one over
+the limit. So the intra word is now taken like a first block word: when the
+header leaves the link on an edge at which the slot can begin, the intra word
+offered on that edge starts the macroblock there, with its fields straight
+from syn_data into the sequencer's record. No block word is taken earlier
+than before and an intra macroblock has no motion beat, so the latency stays
+at 7. The same RTL bounds the five selection-code writes of the context to
+the width of their codes, and drops the slices that go back
+(doc/interface.rst).
+
+make bench on 96acbc8 (this RTL with the bench's intra starts step) passed
+all five checks in 21 min 31 s::
+
+    FIGURE cycles_per_mb 32.00
+    FIGURE latency_cycles 7
+    starts: 192 macroblocks, latency at most 7
+    intra starts: 80 intra macroblocks behind 4x4 macroblocks, all on time
+
+Coverage is 99.4% of lines and 97.8% of branches, and the mutants caught 27
+of 30 over all modules (90.0%) and 20 of 20 in control logic. The survivors
+are 0, 4 and 20 of tb/README.rst. make lanes passed at 2 and 4 lanes, and make
+place equivalence gave EQUIVALENT for the placed netlist against the RTL.
+Built on the 1.0 RTL (8204937), the same bench fails +test=intra_starts with
+16 faults over 80 intra macroblocks, all with a picture start and a slice
+start in front: the intra beat leaves 1 cycle late, and the next block word
+is taken 65 cycles after the 4x4 macroblock's, where 64 are due.
+
+The loop table comes from make place on the 1.0 RTL (8204937) and on this RTL
+with today's flow, at SS in func mode with placement parasitics and ideal
+clocks, through the same two checks as above::
+
+    report_checks -path_delay max -from [get_cells {u_mvp_lane*.p1_*}] -to [get_cells {u_context.g_row*.motion*}]
+    report_checks -path_delay max -from [get_cells {u_context.g_row*.motion*}] -to [get_cells {u_mvp_lane*.p1_*}]
+
+==============================================  ==========  ==========
+Path                                            1.0         2b5a019
+==============================================  ==========  ==========
+P2 half: lane P1 registers to context motion    +243.2 ps   +282.6 ps
+P1 half: context motion to lane P1 registers    +420.5 ps   +449.1 ps
+mv_valid (625 ps output budget)                 +392.1 ps   +392.3 ps
+syn_ready (500 ps output budget)                +118.7 ps   +140.4 ps
+syn_data to a register                          +230.7 ps   +304.0 ps
+whole block, worst endpoint                     +60.8 ps    +131.1 ps
+placed standard cells                           48,965      49,001
+registers                                       13,322      13,341
+==============================================  ==========  ==========
+
+Neither loop half carries the change, so their moves are placement noise, as
+is the worst endpoint, a strength-lane register in both. The 19 new registers
+hold the address after the last decoded macroblock and the flag of a part 0
+that goes back. The intra start adds one term to the fast issue from syn_data,
+whose worst path stays above 300 ps.
+
+Not run on this RTL: clock tree, routing, the routed sign-off and the
+gate-level scan and reset simulations.

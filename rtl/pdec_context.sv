@@ -115,7 +115,7 @@ module pdec_context
     top_code_second = '0;
     corner_code = '0;
 
-    // Indexes are as wide as their codes, 4 bits for 16 sources and 5 for 21.
+    // indexes as wide as their codes
     if (x4 == 2'd0) begin
       left_code_first[4'd12 + 4'(y4)] = 1'b1;
       if (y4 != 2'd3) left_code_second[4'd13 + 4'(y4)] = 1'b1;

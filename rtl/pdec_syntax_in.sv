@@ -3,9 +3,9 @@
 // can start its slot, or up to three edges ahead into the sequencer's word queue,
 // and leaves on the next edge, and so does an intra word that starts its
 // macroblock on the edge its header leaves. Other words wait there until their
-// state can take them, or are dropped. Picture and slice state is double-buffered, so
-// the next slice or picture is taken while the last macroblock of the previous
-// one is still in its slots.
+// state can take them, or are dropped. Picture and slice state is
+// double-buffered, so the next slice or picture is taken while the last
+// macroblock of the previous one is still in its slots.
 module pdec_syntax_in
   import pdec_pkg::*;
 (
@@ -508,15 +508,15 @@ module pdec_syntax_in
   // an inter header that is taken leaves with its first block word exactly when this holds
   assign fast_word = !header_intra && fast_ready && syn_valid && syn_data[127:125] == KIND_BLOCK;
 
-  // An intra header leaves with its intra word in the same way, and its macroblock starts
-  // on that edge with the word's fields taken straight from the input. Behind a 4x4
-  // quadrant the link has no edge to spare for the intra word between the header and the
-  // first slot, once a picture start and a slice start have come before it.
+  // An intra header leaves with its intra word in the same way, and the macroblock
+  // starts on that edge with the word's fields straight from the input. Behind a 4x4
+  // quadrant with a picture start and a slice start in front, the link has no edge
+  // to spare for the intra word between the header and the first slot.
   logic fast_intra_word;
-  logic intra_fast_take;
+  logic fast_intra_take;
   assign fast_intra_word = header_intra && fast_ready && syn_valid && syn_data[127:125] == KIND_INTRA;
-  assign intra_fast_take = header_take && fast_intra_word;
-  assign fast_issue = (inter_header_take && block_taken) || intra_fast_take;
+  assign fast_intra_take = header_take && fast_intra_word;
+  assign fast_issue = (inter_header_take && block_taken) || fast_intra_take;
 
   always_comb begin
     record_decoded = decoded;
@@ -546,7 +546,7 @@ module pdec_syntax_in
     else begin
       link_valid <= link_take || (link_valid && !link_consume);
       if (link_take) begin
-        link_op <= block_taken || intra_fast_take;
+        link_op <= block_taken || fast_intra_take;
       end
       else if (link_consume) begin
         link_op <= 1'b0;

@@ -6,7 +6,11 @@ VIEW_PYTHON := PYTHONDONTWRITEBYTECODE=1 $(or $(PYTHON_EXE),python3)
 VIEW_VARIABLES = LOG_DIR=$(BUILD_DIR)/views/logs VIEW_DIR=$(BUILD_DIR)/views
 
 VIEW_CORNER_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).lib)
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .v .sdc _shift.sdc .lef) $(VIEW_CORNER_FILES)
+VIEW_SHIFT_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib)
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .v .sdc _shift.sdc .lef) $(VIEW_CORNER_FILES) $(VIEW_SHIFT_FILES)
+
+# Timing model of a mode and corner: $(call VIEW_MODEL,MODE,CORNER)
+VIEW_MODEL = $(VIEWS)/$(TOP)$(if $(filter shift,$(1)),_shift)_$(2).lib
 
 .PHONY: views track-report track-report-broken liberty-check liberty-check-broken
 
@@ -35,10 +39,21 @@ $(VIEWS)/no_driving_cell.sdc: constraints/pdec.sdc
 # SPEF and Liberty, one session a corner
 $(VIEW_CORNER_FILES) &: $(FLOW)/final.done $(VIEWS)/no_driving_cell.sdc constraints/pdec_scan.sdc flow/views/corner.tcl
 	for corner in $(VIEW_CORNERS); do \
-		$(call LAYOUT_SCRIPT,flow/views/corner.tcl,corner_$$corner,$(VIEW_VARIABLES) VIEW_CORNER=$$corner \
+		$(call LAYOUT_SCRIPT,flow/views/corner.tcl,corner_$$corner,$(VIEW_VARIABLES) VIEW_CORNER=$$corner VIEW_MODE=func \
 			VIEW_SDC_FILES='$(abspath $(VIEWS)/no_driving_cell.sdc) $(CURDIR)/constraints/pdec_scan.sdc') || exit 1; \
 	done
 	for file in $(VIEW_CORNER_FILES); do test -s $$file || { echo "$$file is missing or empty"; exit 1; }; done
+
+# Shift-mode Liberty on the same parasitics, one session a corner
+# The chip top times scan shift at 100 MHz through these models. Each must
+# hold the setup and hold of every scan input and the clock-to-output of
+# every scan output.
+$(VIEW_SHIFT_FILES) &: $(VIEW_CORNER_FILES) $(VIEWS)/no_driving_cell.sdc constraints/pdec_scan.sdc flow/views/corner.tcl
+	for corner in $(VIEW_CORNERS); do \
+		$(call LAYOUT_SCRIPT,flow/views/corner.tcl,shift_$$corner,$(VIEW_VARIABLES) VIEW_CORNER=$$corner VIEW_MODE=shift \
+			VIEW_SDC_FILES='$(abspath $(VIEWS)/no_driving_cell.sdc) $(CURDIR)/constraints/pdec_scan.sdc') || exit 1; \
+	done
+	for file in $(VIEW_SHIFT_FILES); do test -s $$file || { echo "$$file is missing or empty"; exit 1; }; done
 
 # Constraints of both modes, resolved against the routed clock tree: pdec.sdc
 # for the functional mode and pdec_shift.sdc for scan shift

@@ -47,7 +47,7 @@ $(VIEW_CORNER_FILES) &: $(FLOW)/final.done $(VIEWS)/no_driving_cell.sdc constrai
 # Shift-mode Liberty on the same parasitics, one session a corner
 # The chip top times scan shift at 100 MHz through these models. Each must
 # hold the setup and hold of every scan input and the clock-to-output of
-# every scan output.
+# every scan output, which the Liberty check requires.
 $(VIEW_SHIFT_FILES) &: $(VIEW_CORNER_FILES) $(VIEWS)/no_driving_cell.sdc constraints/pdec_scan.sdc flow/views/corner.tcl
 	for corner in $(VIEW_CORNERS); do \
 		$(call LAYOUT_SCRIPT,flow/views/corner.tcl,shift_$$corner,$(VIEW_VARIABLES) VIEW_CORNER=$$corner VIEW_MODE=shift \
@@ -96,14 +96,22 @@ track-report-broken: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef
 	status=0; $(TRACK_REPORT) --lef $(VIEWS)/broken/$(TOP)_truncated.lef || status=$$?; test $$status -eq 2
 
 # Liberty views against the block's own port timing
-# Each corner is timed in a session of its own from the same constraints as
-# its view, less the max delay bounds on the reset pins: the model counts
-# their recovery arcs from the clocks, where those bounds drop the latency.
-# The models' late port delays stood up to 1.4 ps above static timing at SS
-# on the first layout checked, hence 2 ps.
+# Each mode and corner is timed in a session of its own from the same
+# constraints as its view, less the max delay bounds on the reset pins: the
+# model counts their recovery arcs from the clocks, where those bounds drop
+# the latency. Each session times three points of port conditions (see
+# flow/views/port_timing.tcl), the second of them the port environment of
+# the constraints, which a session of each corner measures first. The
+# models' late port delays stood up to 1.4 ps above static timing at SS on
+# the first layout checked, hence 2 ps.
 LIBERTY_CHECK := $(VIEWS)/liberty_check
 LIBERTY_TOLERANCE_PS := 2
-PORT_TIMING_FILES := $(foreach corner,$(VIEW_CORNERS),$(LIBERTY_CHECK)/port_timing_$(corner).tsv)
+LIBERTY_MODES := func shift
+PORT_ENVIRONMENT_FILES := $(foreach corner,$(VIEW_CORNERS),$(LIBERTY_CHECK)/environment_$(corner).tsv)
+PORT_TIMING = $(LIBERTY_CHECK)/port_timing_$(1)_$(2).tsv
+PORT_CONDITIONS = $(LIBERTY_CHECK)/port_conditions_$(1)_$(2).tsv
+PORT_TIMING_FILES := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(call PORT_TIMING,$(mode),$(corner)) $(call PORT_CONDITIONS,$(mode),$(corner))))
 
 $(LIBERTY_CHECK)/ports.sdc: $(VIEWS)/no_driving_cell.sdc
 	mkdir -p $(@D)
@@ -111,30 +119,53 @@ $(LIBERTY_CHECK)/ports.sdc: $(VIEWS)/no_driving_cell.sdc
 	@if grep -n 'set_max_delay.*get_ports' $@; then echo "$@ still bounds a port"; exit 1; fi
 	@cmp -s $< $@ && { echo "$< has no port bounds to take off"; exit 1; } || true
 
-$(PORT_TIMING_FILES) &: $(VIEW_CORNER_FILES) $(LIBERTY_CHECK)/ports.sdc constraints/pdec_scan.sdc flow/views/port_timing.tcl
+$(PORT_ENVIRONMENT_FILES) &: $(VIEW_CORNER_FILES) $(SDC_FILES) flow/views/port_environment.tcl
+	mkdir -p $(LIBERTY_CHECK)
 	for corner in $(VIEW_CORNERS); do \
-		$(call LAYOUT_SCRIPT,flow/views/port_timing.tcl,port_timing_$$corner,$(VIEW_VARIABLES) VIEW_CORNER=$$corner \
-			PORT_TIMING_OUT=$(abspath $(LIBERTY_CHECK))/port_timing_$$corner.tsv \
+		$(call LAYOUT_SCRIPT,flow/views/port_environment.tcl,port_environment_$$corner,$(VIEW_VARIABLES) VIEW_CORNER=$$corner \
+			PORT_ENVIRONMENT_OUT=$(abspath $(LIBERTY_CHECK))/environment_$$corner.tsv \
+			PORT_ENVIRONMENT_SDC_FILES='$(addprefix $(CURDIR)/,$(SDC_FILES))') || exit 1; \
+	done
+
+# One recipe a mode ($*), every corner
+$(foreach corner,$(VIEW_CORNERS),$(call PORT_TIMING,%,$(corner)) $(call PORT_CONDITIONS,%,$(corner))) &: \
+		$(VIEW_CORNER_FILES) $(PORT_ENVIRONMENT_FILES) $(LIBERTY_CHECK)/ports.sdc constraints/pdec_scan.sdc flow/views/port_timing.tcl
+	for corner in $(VIEW_CORNERS); do \
+		$(call LAYOUT_SCRIPT,flow/views/port_timing.tcl,port_timing_$*_$$corner,$(VIEW_VARIABLES) VIEW_CORNER=$$corner \
+			PORT_TIMING_MODE=$* PORT_ENVIRONMENT=$(abspath $(LIBERTY_CHECK))/environment_$$corner.tsv \
+			PORT_TIMING_OUT=$(abspath $(LIBERTY_CHECK))/port_timing_$*_$$corner.tsv \
+			PORT_CONDITIONS_OUT=$(abspath $(LIBERTY_CHECK))/port_conditions_$*_$$corner.tsv \
 			PORT_TIMING_SDC_FILES='$(abspath $(LIBERTY_CHECK)/ports.sdc) $(CURDIR)/constraints/pdec_scan.sdc') || exit 1; \
 	done
 
-LIBERTY_COMPARE = $(VIEW_PYTHON) scripts/liberty_check.py --tolerance $(LIBERTY_TOLERANCE_PS) --lef $(VIEWS)/$(TOP).lef
+LIBERTY_CHECK_FILES := $(PORT_TIMING_FILES) $(VIEW_CORNER_FILES) $(VIEW_SHIFT_FILES) $(VIEWS)/$(TOP).lef \
+	scripts/liberty_check.py scripts/liberty.py
+LIBERTY_COMPARE = $(VIEW_PYTHON) scripts/liberty_check.py --tolerance $(LIBERTY_TOLERANCE_PS) --lef $(VIEWS)/$(TOP).lef \
+	--require scan_in=setup,hold --require scan_out=clock_to_output_max,clock_to_output_min
+# $(call LIBERTY_VIEW,MODE,CORNER,LIB)
+LIBERTY_VIEW = --view $(1) $(2) $(3) $(call PORT_TIMING,$(1),$(2)) $(call PORT_CONDITIONS,$(1),$(2))
 
-liberty-check: $(PORT_TIMING_FILES) $(VIEW_CORNER_FILES) $(VIEWS)/$(TOP).lef
+liberty-check: $(LIBERTY_CHECK_FILES)
 	$(LIBERTY_COMPARE) --report $(LIBERTY_CHECK)/report.txt \
-		$(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(VIEWS)/$(TOP)_$(corner).lib=$(LIBERTY_CHECK)/port_timing_$(corner).tsv)
+		$(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),$(call LIBERTY_VIEW,$(mode),$(corner),$(call VIEW_MODEL,$(mode),$(corner)))))
 
 # The check must read nonzero (exit 1) on a slow view whose setup of
 # syn_valid is 25 ps late and on a typical view without mv_ready, and exit 2
-# on a fast view cut short.
-liberty-check-broken: $(PORT_TIMING_FILES) $(VIEW_CORNER_FILES) $(VIEWS)/$(TOP).lef
-	mkdir -p $(LIBERTY_CHECK)/broken
-	$(VIEW_PYTHON) scripts/liberty_broken.py shift $(VIEWS)/$(TOP)_SS.lib $(LIBERTY_CHECK)/broken/$(TOP)_SS.lib
-	$(VIEW_PYTHON) scripts/liberty_broken.py remove-pin --pin mv_ready $(VIEWS)/$(TOP)_TT.lib $(LIBERTY_CHECK)/broken/$(TOP)_TT.lib
-	$(VIEW_PYTHON) scripts/liberty_broken.py cut $(VIEWS)/$(TOP)_FF.lib $(LIBERTY_CHECK)/broken/$(TOP)_FF.lib
-	status=0; $(LIBERTY_COMPARE) --report $(LIBERTY_CHECK)/broken/report_SS.txt \
-		--corner SS=$(LIBERTY_CHECK)/broken/$(TOP)_SS.lib=$(LIBERTY_CHECK)/port_timing_SS.tsv || status=$$?; test $$status -eq 1
-	status=0; $(LIBERTY_COMPARE) --report $(LIBERTY_CHECK)/broken/report_TT.txt \
-		--corner TT=$(LIBERTY_CHECK)/broken/$(TOP)_TT.lib=$(LIBERTY_CHECK)/port_timing_TT.tsv || status=$$?; test $$status -eq 1
-	status=0; $(LIBERTY_COMPARE) --report $(LIBERTY_CHECK)/broken/report_FF.txt \
-		--corner FF=$(LIBERTY_CHECK)/broken/$(TOP)_FF.lib=$(LIBERTY_CHECK)/port_timing_FF.tsv || status=$$?; test $$status -eq 2
+# on a fast view cut short. Each damaged view's own failure is looked for in
+# its report, since an open miss of the real views fails them too.
+LIBERTY_BROKEN := $(LIBERTY_CHECK)/broken
+LIBERTY_DAMAGE = $(VIEW_PYTHON) scripts/liberty_broken.py
+
+liberty-check-broken: $(LIBERTY_CHECK_FILES) scripts/liberty_broken.py
+	mkdir -p $(LIBERTY_BROKEN)
+	$(LIBERTY_DAMAGE) shift $(VIEWS)/$(TOP)_SS.lib $(LIBERTY_BROKEN)/$(TOP)_SS.lib
+	$(LIBERTY_DAMAGE) remove-pin --pin mv_ready $(VIEWS)/$(TOP)_TT.lib $(LIBERTY_BROKEN)/$(TOP)_TT.lib
+	$(LIBERTY_DAMAGE) cut $(VIEWS)/$(TOP)_FF.lib $(LIBERTY_BROKEN)/$(TOP)_FF.lib
+	status=0; $(LIBERTY_COMPARE) --report $(LIBERTY_BROKEN)/report_SS.txt \
+		$(call LIBERTY_VIEW,func,SS,$(LIBERTY_BROKEN)/$(TOP)_SS.lib) || status=$$?; test $$status -eq 1
+	grep -q 'func SS ideal syn_valid clk setup rise: differs by +25' $(LIBERTY_BROKEN)/report_SS.txt
+	status=0; $(LIBERTY_COMPARE) --report $(LIBERTY_BROKEN)/report_TT.txt \
+		$(call LIBERTY_VIEW,func,TT,$(LIBERTY_BROKEN)/$(TOP)_TT.lib) || status=$$?; test $$status -eq 1
+	grep -q 'func TT mv_ready: port missing from the model' $(LIBERTY_BROKEN)/report_TT.txt
+	status=0; $(LIBERTY_COMPARE) --report $(LIBERTY_BROKEN)/report_FF.txt \
+		$(call LIBERTY_VIEW,func,FF,$(LIBERTY_BROKEN)/$(TOP)_FF.lib) || status=$$?; test $$status -eq 2

@@ -150,9 +150,12 @@ liberty-check: $(LIBERTY_CHECK_FILES)
 		$(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),$(call LIBERTY_VIEW,$(mode),$(corner),$(call VIEW_MODEL,$(mode),$(corner)))))
 
 # The check must read nonzero (exit 1) on a slow view whose setup of
-# syn_valid is 25 ps late and on a typical view without mv_ready, and exit 2
-# on a fast view cut short. Each damaged view's own failure is looked for in
-# its report, since an open miss of the real views fails them too.
+# syn_valid is 25 ps late, on a typical view without mv_ready, on a slow view
+# with one entry of the clock-to-output of syn_ready 25 ps late, which only
+# the port environment reads, and on a slow shift view whose setup of
+# scan_in[0] is 25 ps late. It must exit 2 on a fast view cut short. Each
+# damaged view's own failure is looked for in its report, since an open miss
+# of the real views fails them too.
 LIBERTY_BROKEN := $(LIBERTY_CHECK)/broken
 LIBERTY_DAMAGE = $(VIEW_PYTHON) scripts/liberty_broken.py
 
@@ -161,6 +164,9 @@ liberty-check-broken: $(LIBERTY_CHECK_FILES) scripts/liberty_broken.py
 	$(LIBERTY_DAMAGE) shift $(VIEWS)/$(TOP)_SS.lib $(LIBERTY_BROKEN)/$(TOP)_SS.lib
 	$(LIBERTY_DAMAGE) remove-pin --pin mv_ready $(VIEWS)/$(TOP)_TT.lib $(LIBERTY_BROKEN)/$(TOP)_TT.lib
 	$(LIBERTY_DAMAGE) cut $(VIEWS)/$(TOP)_FF.lib $(LIBERTY_BROKEN)/$(TOP)_FF.lib
+	$(LIBERTY_DAMAGE) entry --pin syn_ready --related clk --conditions $(call PORT_CONDITIONS,func,SS) \
+		$(VIEWS)/$(TOP)_SS.lib $(LIBERTY_BROKEN)/$(TOP)_entry_SS.lib
+	$(LIBERTY_DAMAGE) shift --pin 'scan_in[0]' $(VIEWS)/$(TOP)_shift_SS.lib $(LIBERTY_BROKEN)/$(TOP)_shift_SS.lib
 	status=0; $(LIBERTY_COMPARE) --report $(LIBERTY_BROKEN)/report_SS.txt \
 		$(call LIBERTY_VIEW,func,SS,$(LIBERTY_BROKEN)/$(TOP)_SS.lib) || status=$$?; test $$status -eq 1
 	grep -q 'func SS ideal syn_valid clk setup rise: differs by +25' $(LIBERTY_BROKEN)/report_SS.txt
@@ -169,3 +175,10 @@ liberty-check-broken: $(LIBERTY_CHECK_FILES) scripts/liberty_broken.py
 	grep -q 'func TT mv_ready: port missing from the model' $(LIBERTY_BROKEN)/report_TT.txt
 	status=0; $(LIBERTY_COMPARE) --report $(LIBERTY_BROKEN)/report_FF.txt \
 		$(call LIBERTY_VIEW,func,FF,$(LIBERTY_BROKEN)/$(TOP)_FF.lib) || status=$$?; test $$status -eq 2
+	status=0; $(LIBERTY_COMPARE) --report $(LIBERTY_BROKEN)/report_entry_SS.txt \
+		$(call LIBERTY_VIEW,func,SS,$(LIBERTY_BROKEN)/$(TOP)_entry_SS.lib) || status=$$?; test $$status -eq 1
+	grep -q 'func SS environment syn_ready clk clock_to_output_max rise: differs' $(LIBERTY_BROKEN)/report_entry_SS.txt
+	! grep -q 'func SS ideal syn_ready clk clock_to_output_max rise' $(LIBERTY_BROKEN)/report_entry_SS.txt
+	status=0; $(LIBERTY_COMPARE) --report $(LIBERTY_BROKEN)/report_shift_SS.txt \
+		$(call LIBERTY_VIEW,shift,SS,$(LIBERTY_BROKEN)/$(TOP)_shift_SS.lib) || status=$$?; test $$status -eq 1
+	grep -q 'shift SS ideal scan_in\[0\] clk setup rise: differs by +25' $(LIBERTY_BROKEN)/report_shift_SS.txt

@@ -19,25 +19,29 @@ Views
 
 ``make views`` writes every view into build/views from the routed database.
 
-=======================  ===================================================
-File                     Content
-=======================  ===================================================
-pdec.gds                 the layout, cells merged, as the flow wrote it
-pdec.v                   the routed netlist, scan chains stitched
-pdec.lef                 the abstract: pins, M7 supply straps as pins, and
-                         obstructions (see Reserved tracks)
-pdec.sdc                 functional-mode constraints, resolved on the
-                         routed clock tree
-pdec_shift.sdc           scan-shift constraints, resolved the same way
-pdec_SS.lib, _TT, _FF    timing models, one corner each
-pdec_SS.spef, _TT, _FF   extracted parasitics, one corner each
-=======================  ===================================================
+===========================  ===============================================
+File                         Content
+===========================  ===============================================
+pdec.gds                     the layout, cells merged, as the flow wrote it
+pdec.v                       the routed netlist, scan chains stitched
+pdec.lef                     the abstract: pins, M7 supply straps as pins,
+                             and obstructions (see Reserved tracks)
+pdec.sdc                     functional-mode constraints, resolved on the
+                             routed clock tree
+pdec_shift.sdc               scan-shift constraints, resolved the same way
+pdec_SS.lib, _TT, _FF        functional timing models, one corner each
+pdec_shift_SS.lib, _TT, _FF  scan-shift timing models, one corner each
+pdec_SS.spef, _TT, _FF       extracted parasitics, one corner each
+===========================  ===============================================
 
 Each timing model is written in a session that has only its own corner loaded,
 because a session with several corners gave the fast model the slow
-clock-to-output. The models are written from the functional constraints
-without set_driving_cell, since the router would otherwise add the driving
-cell's delay to every arc from the clock ports.
+clock-to-output. The functional models are written from the functional
+constraints, and the shift models from the same files read in shift mode
+(SIGNOFF_MODE=shift, as sign-off reads them for its shift mode) on the
+parasitics of the functional session. Both are written without
+set_driving_cell, since the router would otherwise add the driving cell's
+delay to every arc from the clock ports.
 
 
 Pins
@@ -209,15 +213,61 @@ after the edge that launched it.
 The timing models carry the block's side of every budget as arcs. Their
 setup and hold checks count the block's own 5% on-chip derates, while their
 clock-to-output and input-to-output delays carry none, so the chip applies
-its own derate to the macro's delays as to any cell. A model's load axis
-starts at the output pin's own capacitance, and its first entry is the delay
-with no load outside the port. ``make liberty-check`` holds every arc to the
-routed block's own static timing at its corner (runs/views.rst). On the
-release layout every figure agrees within 2 ps but one: the setup of
-fab_rd_valid against a rising fab_clk, which the models give 6.21 ps (SS),
-4.56 ps (TT) and 3.31 ps (FF) lower than the block's own timing. Its worst
-path runs through a delay cell with a slow edge. The chip top must add 7 ps
-to that arc.
+its own derate to the macro's delays as to any cell. Setup and hold tables
+are indexed by the slew at the clock pin and at the data pin, and delay
+tables by the slew at the clock or input pin and the total load on the
+output. A model's load axis starts at the output pin's own capacitance, so
+its first entry is the delay with no load outside the port, and 10 fF
+outside the port is read at that capacitance plus 10 fF.
+
+``make liberty-check`` holds every arc of every model, in both modes, to the
+routed block's own static timing at its corner, at three points of port
+conditions. The same slew is set at the clock pins as at the data pins, in
+the block's timing and in the model's lookup alike.
+
+===========  ======================================  ===========
+Point        Slew at every input pin                 Output load
+===========  ======================================  ===========
+ideal        0                                       0
+environment  what a BUFx4_ASAP7_75t_L gives there:   10 fF
+             10-39 ps (SS), 7-27 ps (TT),
+             5-20 ps (FF)
+heavy        80 ps                                   20 fF
+===========  ======================================  ===========
+
+The environment is that of the constraints. The heavy point doubles its load
+and takes a slew that a long chip net reaches at SS. 80 ps is an index point
+of every slew axis in the models, and 20 fF stays inside every load axis,
+the shortest of which reaches 20.7 fF above its pin's capacitance. On the
+layout of runs/views.rst (built at 8204937, which gives the release run's
+fab_rd_valid figures at the first entry) every figure agrees within 2 ps but
+these, the same in both modes:
+
+* The setup of fab_rd_valid against a rising fab_clk, which the models give
+  6.21 ps (SS), 4.56 ps (TT) and 3.31 ps (FF) lower than the block's own
+  timing at ideal edges, and up to 6.25 ps lower at the other points. Its
+  worst path runs through a delay cell with a slow edge. The chip top must
+  add 7 ps to that arc.
+* The setup of mv_ready, rp_req and rp_write once their pins see a slew,
+  which the models give up to 3.01 ps (mv_ready, SS, environment), 2.49 ps
+  (rp_write) and 2.36 ps (rp_req) lower than the block's own timing. Each of
+  these pins reaches its input buffer over a long wire (about 9 fF each),
+  whose delay grows with the slew of the edge, from 0.69 of its RC delay at
+  an ideal edge toward the whole of it. The models keep the wire's delay at
+  an ideal edge and let only the buffer's delay follow the slew. The chip
+  top must add 4 ps to the setup of mv_ready and 3 ps to that of rp_req and
+  rp_write.
+
+The shift models carry the same arcs as the functional models, against the
+100 MHz shift clocks: setup and hold of every scan_in bit and clock-to-output
+of every scan_out bit, which the check requires, and every functional port
+too. We keep the functional ports in them, because sign-off times those ports
+in shift mode against their functional budgets (signoff/pdec.toml). Static
+timing still checks the D pins of the scan flops with scan_en high, and the
+outputs are still driven from registers. Their figures equal the functional
+models' within 0.4 ps, except the setup of scan_in[1] at its first flop
+(u_regs.rdata_q[15], pin SI), which is up to 6.5 ps lower in shift mode (SS,
+falling edge). Each model agrees with its own mode's timing there.
 
 
 Supply straps
@@ -337,7 +387,8 @@ Target                       What it does
 make views                   every file of Views above
 make track-report            upper-layer and reserved-track counts of the GDS and
                              the LEF
-make liberty-check           each corner's model against its own static timing
+make liberty-check           every model of both modes against the block's own
+                             static timing at three port conditions
 make platform-check          the derived platform, for any trace of M8, M9, V7,
                              V8, V9 or Pad
 make track-report-broken     the track report on damaged copies, which must fail
@@ -355,6 +406,10 @@ checks. Open for the integrator:
 * The timing models give the setup of fab_rd_valid against a rising fab_clk
   6.21 ps (SS), 4.56 ps (TT) and 3.31 ps (FF) lower than the block's own
   timing, so the chip top adds 7 ps to that arc (see Port budgets).
+* With a slew at their pins, the models give the setup of mv_ready, rp_req
+  and rp_write up to 3.01 ps lower than the block's own timing (runs/views.rst,
+  the check beyond the first table entry), so the chip top adds 4 ps to
+  mv_ready and 3 ps to the other two (see Port budgets).
 * Hold inside the block is met by 5.4 ps at FF. A chip's flat timing can
   read hold inside a block a few picoseconds worse than the block alone, so
   the chip's own flat timing of the block's paths decides.

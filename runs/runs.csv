@@ -39,3 +39,4 @@ hold-16,a265552 (settings of runs/hold_growth.rst),global route,8,96.1,0.0,0.1,,
 close-0,43baeb8,final,8,,,-0.3,,,,53768,make signoff on a clean clone; stopped after the sign-off timing: hold -0.32 ps at FF on scan_in[9] to u_regport.rdata_q[13]/SI, which the 3 ps hold ECO had read at 3.3 ps; ECO margin raised to 6 ps (b7113ee)
 close-1,267c0a2,final,8,142.3,0.0,5.4,96,0,19446.7,53772,make signoff on a clean clone with an empty build: SIGNOFF PASS (28 checks); project scripts all pass but liberty-check (fab_rd_valid setup 6.21 ps at SS); IR 1.28%; power 52.17 mW; 3805 hold cells
 ci-release,dedda92,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME on 15 cores: exit 0 in 14 min 49 s; bench 17 of 17; coverage and mutants pass (mutants 592 s); lanes pass; equivalence and layout check pass; early PARTIAL (4 passed)
+views-points,8204937,final,8,,,,,,,,make views liberty-check on this checkout's own layout: both modes at three port conditions (ideal; BUFx4 slews and 10 fF; 80 ps and 20 fF); fails on fab_rd_valid setup (6.25 ps at SS) and on the setup of mv_ready (3.01 ps) rp_write (2.49 ps) and rp_req (2.36 ps) once their pins see a slew (runs/views.rst)

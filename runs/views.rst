@@ -163,3 +163,131 @@ for fab_clk and 101.0 / 75.8 / 61.6 ps for rp_clk at SS / TT / FF.
 
 The platform check found no trace in any of its ten file groups, and each
 ``-broken`` run failed as it must.
+
+Table points beyond the first entry and shift-mode models
+---------------------------------------------------------
+
+The check above read only the first entry of each table, and the views held
+functional models only. ``make views`` now also writes pdec_shift_SS.lib,
+_TT and _FF, from the constraints read in shift mode on each corner's own
+SPEF, and ``make liberty-check`` holds all six models to the block's own
+timing in their mode at three points of port conditions. The layout is this
+worktree's own, built with ``make final`` at 8204937, and the check's scripts
+are those of 0aafe08. At the first entry it gives the release run's
+fab_rd_valid misses and mean arrivals above.
+
+===========  ============================  ===========
+Point        Slew at every input pin       Output load
+===========  ============================  ===========
+ideal        0                             0
+environment  BUFx4_ASAP7_75t_L at the pin  10 fF
+heavy        80 ps                         20 fF
+===========  ============================  ===========
+
+The environment slews come from a session of each corner that reads the
+constraints with their driving cells (flow/views/port_environment.tcl): 9.6
+to 39.3 ps on the data pins at SS, 6.7 to 26.6 at TT and 5.2 to 19.8 at FF,
+and 37.2 ps (rise) at clk, 15.8 at fab_clk and 33.9 at rp_clk at SS. A
+driving cell can't be taken off a port again, so the port timing sessions
+set these slews with set_input_transition, rise and fall apart. The clock
+pins get the same slew as the data pins at each point, in the block's timing
+and in the model's lookup. The checker reads each table at the pin's slew of
+the table's own edge (the clock's edge for the clock axis) and at the output
+pin's capacitance plus the load. It interpolates bilinearly between index
+points and extends the end segments beyond them, as Liberty readers do. No
+lookup fell outside a table's index. The heavy slew is an index point of
+every slew axis, and 20 fF fits the shortest load axis (20.7 fF above its
+pin's capacitance).
+
+The largest difference of each figure, model minus static timing in ps, from
+the summary of the report (the shift models gave the same figures to
+0.01 ps)::
+
+    mode   corner  point          values  over     setup      hold  clock to output  input to output  outside index
+    func   SS      ideal            2334     1     -6.21     -0.01            +1.71            +1.24              0
+    func   SS      environment      2334     6     -6.25     -0.56            +1.12            +0.44              0
+    func   SS      heavy            2334     6     -6.24     +0.01            +1.72            +1.04              0
+    func   TT      ideal            2334     1     -4.56     +0.01            +1.46            +0.65              0
+    func   TT      environment      2334     5     -4.59     -0.36            +0.64            -0.30              0
+    func   TT      heavy            2334     5     -4.59     +0.01            +1.46            +0.44              0
+    func   FF      ideal            2334     1     -3.31     +0.01            +1.38            +0.56              0
+    func   FF      environment      2334     1     -3.36     +0.17            +0.78            -0.31              0
+    func   FF      heavy            2334     5     -3.35     -0.01            +1.38            +0.34              0
+
+By port group, the largest difference of any figure:
+
+=============  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Group          SS      SS env  SS      TT      TT env  TT      FF      FF env  FF
+               ideal           heavy   ideal           heavy   ideal           heavy
+=============  ======  ======  ======  ======  ======  ======  ======  ======  ======
+syntax         +1.13   -1.93   -1.59   +0.58   -1.31   -1.61   +0.30   -1.36   -1.62
+motion         -1.32   -3.01   -2.78   +0.44   -1.42   -1.53   +0.38   -1.51   -1.91
+intra          +0.39   -0.87   -0.73   +0.44   -0.55   -0.74   +0.37   -0.91   -0.76
+strength       +0.39   -1.70   -1.59   +0.45   -1.40   -1.60   +0.36   -1.44   -1.62
+fabric         -6.21   -6.25   -6.24   -4.56   -4.59   -4.59   -3.31   -3.36   -3.35
+register port  +1.71   -2.12   -2.46   +1.46   -2.12   -2.47   +1.38   -1.84   -2.49
+resets         -0.00   -0.32   -0.26   +0.00   -0.32   -0.27   -0.01   -0.29   -0.29
+scan           +1.11   -1.33   +1.12   +0.66   -0.98   -1.10   +0.62   -1.11   -1.11
+=============  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Besides fab_rd_valid, which stays where it was, the check failed on the
+setup of three inputs once their pins see a slew, in both modes::
+
+    func SS environment mv_ready clk setup fall: differs by -3.01 ps
+    func SS heavy rp_write rp_clk setup rise: differs by -2.46 ps
+    func TT heavy rp_write rp_clk setup rise: differs by -2.47 ps
+    func FF heavy rp_write rp_clk setup fall: differs by -2.49 ps
+    func FF heavy rp_req rp_clk setup rise: differs by -2.36 ps
+
+The clock axis of the setup tables follows static timing exactly, and the
+data axis falls behind. We timed rp_req at SS with an ideal clock edge and
+the data slew stepped, and read the model's table at the same points:
+
+==========  ==============  =============  =========  ==========
+Pin slew    Wire delay to   Static timing  Model      Difference
+            input406/A, ps  setup, ps      setup, ps  ps
+==========  ==============  =============  =========  ==========
+0           5.01            1037.80        1037.80    0.00
+20          6.72            1044.67        1042.88    -1.79
+40          7.14            1048.56        1046.33    -2.23
+80          7.22            1053.96        1051.64    -2.32
+==========  ==============  =============  =========  ==========
+
+rp_req reaches its input buffer over 8.95 fF of wire. Static timing gives the
+wire 0.69 of its RC delay at an ideal edge and close to all of it at a slow
+one, so its delay grows by 2.21 ps, 2.32 ps with the 5% derate, which is the
+whole difference. The model keeps the wire's ideal-edge delay and lets only
+the buffer follow the slew. The same holds for rp_write (8.94 fF, 2.33 ps
+more wire delay at 80 ps) and mv_ready (8.98 fF, 1.44 ps, on top of the
+1.32 ps that its model already lacked at an ideal edge). Because the wire is
+the same at every corner, so is the difference. The models are optimistic by
+these amounts, so doc/integration.rst asks the chip top to add 4 ps to the
+setup of mv_ready and 3 ps to rp_req and rp_write. The hold figures stay
+within 0.56 ps at every point.
+
+The shift models hold the same 2,334 figures, and the check's requirement
+of setup and hold on every scan_in bit and clock-to-output on every scan_out
+bit passed for all six models. Their values equal the functional models'
+within 0.4 ps but for the setup of scan_in[1] at u_regs.rdata_q[15]/SI, lower
+in shift mode by 2.07 ps (rise) and 6.47 ps (fall) at SS, and 3.75 and
+5.74 ps (fall) at TT and FF. Static timing moves by the same amounts, so
+both modes agree there.
+
+``make liberty-check-broken`` passed with two new damaged models. The slow
+model with one clock-to-output entry of syn_ready raised by 25 ps (clk slew
+40 ps, 23.04 fF, which the environment reads with a weight of 0.57) gave
+``func SS environment syn_ready clk clock_to_output_max rise: differs by
++14.70 ps`` and nothing at the ideal point. The slow shift model with the
+setup of scan_in[0] raised by 25 ps gave ``shift SS ideal scan_in[0] clk
+setup rise: differs by +25.00 ps``. Both exited 1, as did the two older
+damaged models, whose own lines the target now looks for as well, because
+the open misses make the real views fail too. The cut model exited 2.
+
+The three environment sessions took a few seconds each and the six port
+timing sessions about 4 min each. ``make -k liberty-check
+liberty-check-broken`` took 23.5 min on four threads.
+
+Not checked: the clock tree insertion, pulse width and period tables, the
+output transition tables, and the early input-to-output arcs as before. The
+driver's late slew stands for early timing too, since the model has one
+table an edge. No model was read into a chip top.

@@ -285,7 +285,9 @@ the open misses make the real views fail too. The cut model exited 2.
 
 The three environment sessions took a few seconds each and the six port
 timing sessions about 4 min each. ``make -k liberty-check
-liberty-check-broken`` took 23.5 min on four threads.
+liberty-check-broken`` took 23.5 min on four threads. Run again from an empty
+views folder, ``make -k views liberty-check liberty-check-broken`` took
+25 min 39 s and gave the same figures.
 
 Not checked: the clock tree insertion, pulse width and period tables, the
 output transition tables, and the early input-to-output arcs as before. The

@@ -27,8 +27,8 @@ set_clock_uncertainty 0 [all_clocks]
 # Every point sets a slew at each input, the clock pins included, and a load
 # outside each output. The first is the models' first table entry (ideal
 # edges, no outside load) and the second the port environment of the
-# constraints. The third doubles the constraints' load and gives every edge
-# 80 ps, an index point of the models' slew axes.
+# constraints. The third is a slower edge and a heavier load, the slew on an
+# index point of the models' slew axes.
 set points {ideal environment heavy}
 set heavy_slew_ps 80
 set heavy_load_ff 20

@@ -192,8 +192,9 @@ The Main and High profiles send the slices of a picture in increasing address
 order. Arbitrary slice order is a Baseline tool, and pdec does not follow it.
 A slice goes back when its first_mb_in_slice is at or below the address of a
 macroblock that the picture has already decoded (a dropped header does not
-count). Such a slice is not decoded. Its two slice start words are taken as
-usual, and part 0 of a B slice is still checked for STATUS.col_list. Every
+count). Such a slice is not decoded. While its picture is open, its two slice
+start words are taken as usual, and part 0 of a B slice is still checked for
+STATUS.col_list. Every
 header of the slice is then dropped and sets STATUS.syntax, and so is every
 block and intra word after it, as a word that no macroblock expects. The next
 slice start is judged by the same rule, so a slice that follows the dropped
@@ -204,7 +205,9 @@ staging entry, give no beats or record and write nothing into the top line,
 so the beats, staging entries and write stream of the picture, and the release
 of its bank, are those of the same stream without that slice. The picture
 ends as before, after its macroblock of address width x height - 1 or at the
-next picture start.
+next picture start. A slice start that comes after the picture has ended is
+a slice part outside a picture (see Malformed streams): both words are dropped
+and set STATUS.syntax, and part 0 is not checked for STATUS.col_list.
 
 For example, take a picture of 5 by 3 macroblocks whose slices start at
 addresses 0, 3 and 6 with 6, 2 and 9 macroblocks. The slice at 3 goes back,
@@ -326,15 +329,23 @@ header waits for its slot waits until that macroblock's first slot, which
 costs no cycle.
 
 An intra word is taken as soon as it is offered after its header. Its
-macroblock's first slot begins on the edge the word is taken if its header
-leaves the link on that same edge and the slots of the macroblock before it
-have ended by then, like a first block word. Otherwise the slot begins on the
-edge after the take at the earliest. So an intra macroblock also starts 2 cycles after the last block's
-slot behind a 4x4 quadrant, with a picture start and both slice words in front
-of it. For example, with edge 0 the slot of the last 4x4 block, taken at -3,
-the picture start is taken at -2, slice part 0 at -1, part 1 at 0 and the
-header at 1. The header leaves the link at 2, the intra word is taken at 2,
-and the intra macroblock's first slot begins at 2.
+macroblock's first slot begins on the edge the word is taken, like a first
+block word's, when on that edge the header leaves the link, the slots of the
+macroblock before it have ended, and the top-line window already stands on
+it. The window stands on a macroblock that follows the one decoded before it
+in address order within its picture, and on address 0 after a picture that
+ended at its last macroblock. Otherwise the slot begins on the edge after the
+take at the earliest: for the first macroblock after rst_n, after a picture
+cut short by a picture start, and after a slice that leaves a gap. A full
+motion queue (mv_ready held low) does not hold an intra start back, since an
+intra macroblock gives no motion beat.
+
+So an intra macroblock also starts 2 cycles after the last block's slot
+behind a 4x4 quadrant, with a picture start and both slice words in front of
+it. For example, with edge 0 the slot of the last 4x4 block, taken at -3, the
+picture start is taken at -2, slice part 0 at -1, part 1 at 0 and the header
+at 1. The header leaves the link at 2, the intra word is taken at 2, and the
+intra macroblock's first slot begins at 2.
 
 
 Motion beats (mv_data)
@@ -500,7 +511,8 @@ STATUS         0         width: a picture wider than 512 macroblocks
                1         col_list: a B slice whose list 1 entry 0 is not
                          the co-located picture
                2         refused: a write to a committed bank
-               3         syntax: a reserved kind or a slice part out of order
+               3         syntax: a word dropped under Malformed streams
+                         or Slices that go back
                4         col_map: a co-located picture not found in list 0
                5         stream: a co-located stream error
                9:8       free: bank n holds no commit

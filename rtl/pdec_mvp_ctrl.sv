@@ -464,7 +464,10 @@ module pdec_mvp_ctrl
 
   // a header leaving the link can start its macroblock on the same edge, with its
   // first block word or its intra word
-  assign fast_ready = !record_active && !record_next_valid && slot_free && word_room
+  // An intra macroblock gives no motion beat, so a full motion queue holds back
+  // only inter starts.
+  assign fast_ready = !record_active && !record_next_valid && slot_free
+                      && (word_room || record_decoded.intra_kind != INTRA_NONE)
                       && window_settled && record_decoded.x == held_x && record_decoded.y == held_y;
 
   logic clk_record;

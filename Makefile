@@ -237,6 +237,9 @@ congestion-report: $(FLOW)/final.done
 # to runs/signoff.csv. The command stands on a line of its own, since make -n
 # runs every line that calls make.
 SIGNOFF_CORES ?= 8
+# The views and the Liberty check time each mode and corner in a session of
+# its own, three of them side by side.
+SIGNOFF_SCRIPT_JOBS := 3
 SIGNOFF_SCRIPTS := power-sources congestion-report views track-report liberty-check platform-check \
 	size-report scan-sim reset-sim harness \
 	track-report-broken liberty-check-broken platform-check-broken scan-sim-broken reset-sim-broken \
@@ -245,7 +248,7 @@ SIGNOFF_SCRIPTS := power-sources congestion-report views track-report liberty-ch
 signoff: $(FLOW)/final.done
 	rm -f $(BUILD)/signoff_scripts.failed
 	for target in $(SIGNOFF_SCRIPTS); do \
-		$(MAKE) --no-print-directory $$target || echo $$target >> $(BUILD)/signoff_scripts.failed; \
+		$(MAKE) --no-print-directory -j $(SIGNOFF_SCRIPT_JOBS) $$target || echo $$target >> $(BUILD)/signoff_scripts.failed; \
 	done
 	status=0; signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full || status=$$?; \
 	if test -s $(BUILD)/signoff_scripts.failed; then echo "project scripts failed: $$(cat $(BUILD)/signoff_scripts.failed)"; exit 1; fi; \

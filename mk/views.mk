@@ -37,23 +37,20 @@ $(VIEWS)/no_driving_cell.sdc: constraints/pdec.sdc
 	@if grep -n driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
 
 # SPEF and Liberty, one session a corner
-$(VIEW_CORNER_FILES) &: $(FLOW)/final.done $(VIEWS)/no_driving_cell.sdc constraints/pdec_scan.sdc flow/views/corner.tcl
-	for corner in $(VIEW_CORNERS); do \
-		$(call LAYOUT_SCRIPT,flow/views/corner.tcl,corner_$$corner,$(VIEW_VARIABLES) VIEW_CORNER=$$corner VIEW_MODE=func \
-			VIEW_SDC_FILES='$(abspath $(VIEWS)/no_driving_cell.sdc) $(CURDIR)/constraints/pdec_scan.sdc') || exit 1; \
-	done
-	for file in $(VIEW_CORNER_FILES); do test -s $$file || { echo "$$file is missing or empty"; exit 1; }; done
+# Corners are targets of their own, so that make -j writes them side by side.
+$(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP)_%.lib &: $(FLOW)/final.done $(VIEWS)/no_driving_cell.sdc constraints/pdec_scan.sdc flow/views/corner.tcl
+	$(call LAYOUT_SCRIPT,flow/views/corner.tcl,corner_$*,$(VIEW_VARIABLES) VIEW_CORNER=$* VIEW_MODE=func \
+		VIEW_SDC_FILES='$(abspath $(VIEWS)/no_driving_cell.sdc) $(CURDIR)/constraints/pdec_scan.sdc')
+	test -s $(VIEWS)/$(TOP)_$*.spef && test -s $(VIEWS)/$(TOP)_$*.lib
 
 # Shift-mode Liberty on the same parasitics, one session a corner
 # The chip top times scan shift at 100 MHz through these models. Each must
 # hold the setup and hold of every scan input and the clock-to-output of
 # every scan output, which the Liberty check requires.
-$(VIEW_SHIFT_FILES) &: $(VIEW_CORNER_FILES) $(VIEWS)/no_driving_cell.sdc constraints/pdec_scan.sdc flow/views/corner.tcl
-	for corner in $(VIEW_CORNERS); do \
-		$(call LAYOUT_SCRIPT,flow/views/corner.tcl,shift_$$corner,$(VIEW_VARIABLES) VIEW_CORNER=$$corner VIEW_MODE=shift \
-			VIEW_SDC_FILES='$(abspath $(VIEWS)/no_driving_cell.sdc) $(CURDIR)/constraints/pdec_scan.sdc') || exit 1; \
-	done
-	for file in $(VIEW_SHIFT_FILES); do test -s $$file || { echo "$$file is missing or empty"; exit 1; }; done
+$(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/no_driving_cell.sdc constraints/pdec_scan.sdc flow/views/corner.tcl
+	$(call LAYOUT_SCRIPT,flow/views/corner.tcl,shift_$*,$(VIEW_VARIABLES) VIEW_CORNER=$* VIEW_MODE=shift \
+		VIEW_SDC_FILES='$(abspath $(VIEWS)/no_driving_cell.sdc) $(CURDIR)/constraints/pdec_scan.sdc')
+	test -s $@
 
 # Constraints of both modes, resolved against the routed clock tree: pdec.sdc
 # for the functional mode and pdec_shift.sdc for scan shift
@@ -119,24 +116,22 @@ $(LIBERTY_CHECK)/ports.sdc: $(VIEWS)/no_driving_cell.sdc
 	@if grep -n 'set_max_delay.*get_ports' $@; then echo "$@ still bounds a port"; exit 1; fi
 	@cmp -s $< $@ && { echo "$< has no port bounds to take off"; exit 1; } || true
 
-$(PORT_ENVIRONMENT_FILES) &: $(VIEW_CORNER_FILES) $(SDC_FILES) flow/views/port_environment.tcl
+$(LIBERTY_CHECK)/environment_%.tsv: $(VIEWS)/$(TOP)_%.spef $(SDC_FILES) flow/views/port_environment.tcl
 	mkdir -p $(LIBERTY_CHECK)
-	for corner in $(VIEW_CORNERS); do \
-		$(call LAYOUT_SCRIPT,flow/views/port_environment.tcl,port_environment_$$corner,$(VIEW_VARIABLES) VIEW_CORNER=$$corner \
-			PORT_ENVIRONMENT_OUT=$(abspath $(LIBERTY_CHECK))/environment_$$corner.tsv \
-			PORT_ENVIRONMENT_SDC_FILES='$(addprefix $(CURDIR)/,$(SDC_FILES))') || exit 1; \
-	done
+	$(call LAYOUT_SCRIPT,flow/views/port_environment.tcl,port_environment_$*,$(VIEW_VARIABLES) VIEW_CORNER=$* \
+		PORT_ENVIRONMENT_OUT=$(abspath $@) PORT_ENVIRONMENT_SDC_FILES='$(addprefix $(CURDIR)/,$(SDC_FILES))')
 
-# One recipe a mode ($*), every corner
-$(foreach corner,$(VIEW_CORNERS),$(call PORT_TIMING,%,$(corner)) $(call PORT_CONDITIONS,%,$(corner))) &: \
-		$(VIEW_CORNER_FILES) $(PORT_ENVIRONMENT_FILES) $(LIBERTY_CHECK)/ports.sdc constraints/pdec_scan.sdc flow/views/port_timing.tcl
-	for corner in $(VIEW_CORNERS); do \
-		$(call LAYOUT_SCRIPT,flow/views/port_timing.tcl,port_timing_$*_$$corner,$(VIEW_VARIABLES) VIEW_CORNER=$$corner \
-			PORT_TIMING_MODE=$* PORT_ENVIRONMENT=$(abspath $(LIBERTY_CHECK))/environment_$$corner.tsv \
-			PORT_TIMING_OUT=$(abspath $(LIBERTY_CHECK))/port_timing_$*_$$corner.tsv \
-			PORT_CONDITIONS_OUT=$(abspath $(LIBERTY_CHECK))/port_conditions_$*_$$corner.tsv \
-			PORT_TIMING_SDC_FILES='$(abspath $(LIBERTY_CHECK)/ports.sdc) $(CURDIR)/constraints/pdec_scan.sdc') || exit 1; \
-	done
+# One session a mode and corner: $(call port_timing_rule,MODE,CORNER)
+define port_timing_rule
+$(call PORT_TIMING,$(1),$(2)) $(call PORT_CONDITIONS,$(1),$(2)) &: $(VIEWS)/$(TOP)_$(2).spef \
+		$(LIBERTY_CHECK)/environment_$(2).tsv $(LIBERTY_CHECK)/ports.sdc constraints/pdec_scan.sdc flow/views/port_timing.tcl
+	$$(call LAYOUT_SCRIPT,flow/views/port_timing.tcl,port_timing_$(1)_$(2),$$(VIEW_VARIABLES) VIEW_CORNER=$(2) \
+		PORT_TIMING_MODE=$(1) PORT_ENVIRONMENT=$$(abspath $(LIBERTY_CHECK))/environment_$(2).tsv \
+		PORT_TIMING_OUT=$$(abspath $(call PORT_TIMING,$(1),$(2))) \
+		PORT_CONDITIONS_OUT=$$(abspath $(call PORT_CONDITIONS,$(1),$(2))) \
+		PORT_TIMING_SDC_FILES='$$(abspath $(LIBERTY_CHECK)/ports.sdc) $$(CURDIR)/constraints/pdec_scan.sdc')
+endef
+$(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call port_timing_rule,$(mode),$(corner)))))
 
 LIBERTY_CHECK_FILES := $(PORT_TIMING_FILES) $(VIEW_CORNER_FILES) $(VIEW_SHIFT_FILES) $(VIEWS)/$(TOP).lef \
 	scripts/liberty_check.py scripts/liberty.py

@@ -30,6 +30,10 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 0.5
 export PRE_GLOBAL_PLACE_TCL = $(PDEC_FLOW_DIR)/pins_m7.tcl
+# Port buffers are set at their pins before detailed placement
+# (flow/port_buffers.tcl), so that no long wire stands between a pin and its
+# buffer.
+export PRE_DETAIL_PLACE_TCL = $(PDEC_FLOW_DIR)/port_buffers.tcl
 
 # Hooks
 export POST_FLOORPLAN_TCL = $(PDEC_FLOW_DIR)/post_floorplan.tcl

@@ -39,4 +39,4 @@ hold-16,a265552 (settings of runs/hold_growth.rst),global route,8,96.1,0.0,0.1,,
 close-0,43baeb8,final,8,,,-0.3,,,,53768,make signoff on a clean clone; stopped after the sign-off timing: hold -0.32 ps at FF on scan_in[9] to u_regport.rdata_q[13]/SI, which the 3 ps hold ECO had read at 3.3 ps; ECO margin raised to 6 ps (b7113ee)
 close-1,267c0a2,final,8,142.3,0.0,5.4,96,0,19446.7,53772,make signoff on a clean clone with an empty build: SIGNOFF PASS (28 checks); project scripts all pass but liberty-check (fab_rd_valid setup 6.21 ps at SS); IR 1.28%; power 52.17 mW; 3805 hold cells
 ci-release,dedda92,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME on 15 cores: exit 0 in 14 min 49 s; bench 17 of 17; coverage and mutants pass (mutants 592 s); lanes pass; equivalence and layout check pass; early PARTIAL (4 passed)
-place-intra,2b5a019,placement,8,131.1,0.0,-254.6,,,18995,49001,intra word taken with its header on the edge the first slot begins; context index widths; slices that go back dropped; make bench on 96acbc8: workload 32.00 and latency 7; intra starts 80 on time; coverage 99.4/97.8; mutants 27 of 30 and 20 of 20; lanes pass; equivalence EQUIVALENT; forwarding loop +282.6 and +449.1 ps (1.0 RTL in the same flow +243.2 and +420.5 ps; 48965 cells)
+place-intra,2b5a019,placement,8,131.1,0.0,-254.6,,,18995,49001,intra word taken with its header on the edge the first slot begins; context index widths; slices that go back dropped; make bench on fb7e753: workload 32.00 and latency 7; intra starts 80 on time; slices back 11 dropped; coverage 99.4/97.9; mutants 27 of 30 and 20 of 20; lanes pass; equivalence EQUIVALENT; forwarding loop +282.6 and +449.1 ps (1.0 RTL in the same flow +243.2 and +420.5 ps; 48965 cells)

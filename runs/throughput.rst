@@ -126,22 +126,30 @@ at 7. The same RTL bounds the five selection-code writes of the context to
 the width of their codes, and drops the slices that go back
 (doc/interface.rst).
 
-make bench on 96acbc8 (this RTL with the bench's intra starts step) passed
-all five checks in 21 min 31 s::
+make bench on fb7e753 (this RTL, with the bench's intra starts and slices
+back steps) passed all five checks in 32 min 21 s::
 
     FIGURE cycles_per_mb 32.00
     FIGURE latency_cycles 7
     starts: 192 macroblocks, latency at most 7
     intra starts: 80 intra macroblocks behind 4x4 macroblocks, all on time
+    slices back: 11 slices dropped, 107 macroblocks decoded, 382 motion beats
 
-Coverage is 99.4% of lines and 97.8% of branches, and the mutants caught 27
+Coverage is 99.4% of lines and 97.9% of branches, and the mutants caught 27
 of 30 over all modules (90.0%) and 20 of 20 in control logic. The survivors
-are 0, 4 and 20 of tb/README.rst. make lanes passed at 2 and 4 lanes, and make
-place equivalence gave EQUIVALENT for the placed netlist against the RTL.
+are 0, 4 and 20 of tb/README.rst. An earlier make bench on 96acbc8, before
+the slices back step, gave the same figures but 97.8% of branches. make lanes
+passed at 2 and 4 lanes on 2b5a019. make place equivalence gave EQUIVALENT for the
+placed netlist against the RTL, on 2b5a019 and again on 034178c, whose
+synthesized netlist is byte for byte the same.
 Built on the 1.0 RTL (8204937), the same bench fails +test=intra_starts with
 16 faults over 80 intra macroblocks, all with a picture start and a slice
 start in front: the intra beat leaves 1 cycle late, and the next block word
-is taken 65 cycles after the 4x4 macroblock's, where 64 are due.
+is taken 65 cycles after the 4x4 macroblock's, where 64 are due. A bench
+copy with the example of doc/interface.rst (Slices that go back) as a P
+picture, read by a temporal B picture, fails on the 1.0 RTL at the first
+motion beat of the dropped slice (macroblock 3), which that intake decodes a
+second time, and passes on this RTL.
 
 The loop table comes from make place on the 1.0 RTL (8204937) and on this RTL
 with today's flow, at SS in func mode with placement parasitics and ideal

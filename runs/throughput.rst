@@ -135,25 +135,26 @@ back steps) passed all five checks in 32 min 21 s::
     intra starts: 80 intra macroblocks behind 4x4 macroblocks, all on time
     slices back: 11 slices dropped, 107 macroblocks decoded, 382 motion beats
 
-Coverage is 99.4% of lines and 97.9% of branches, and the mutants caught 27
-of 30 over all modules (90.0%) and 20 of 20 in control logic. The survivors
-are 0, 4 and 20 of tb/README.rst. An earlier make bench on 96acbc8, before
-the slices back step, gave the same figures but 97.8% of branches. make lanes
-passed at 2 and 4 lanes on 2b5a019. make place equivalence gave EQUIVALENT for the
-placed netlist against the RTL, on 2b5a019 and again on 034178c, whose
+Coverage is 99.4% of lines and 97.9% of branches, and the mutants caught 27 of
+30 over all modules (90.0%) and 20 of 20 in control logic. The survivors are
+0, 4 and 20 of tb/README.rst. An earlier make bench on 96acbc8, before the
+slices back step, gave the same figures but 97.8% of branches. make lanes
+passed at 2 and 4 lanes on 2b5a019. make place equivalence gave EQUIVALENT for
+the placed netlist against the RTL, on 2b5a019 and again on 034178c, whose
 synthesized netlist is byte for byte the same.
+
 Built on the 1.0 RTL (8204937), the same bench fails +test=intra_starts with
 16 faults over 80 intra macroblocks, all with a picture start and a slice
-start in front: the intra beat leaves 1 cycle late, and the next block word
-is taken 65 cycles after the 4x4 macroblock's, where 64 are due. A bench
-copy with the example of doc/interface.rst (Slices that go back) as a P
-picture, read by a temporal B picture, fails on the 1.0 RTL at the first
-motion beat of the dropped slice (macroblock 3), which that intake decodes a
-second time, and passes on this RTL.
+start in front: the intra beat leaves 1 cycle late, and the next block word is
+taken 65 cycles after the 4x4 macroblock's, where 64 are due. A bench copy
+with the example of doc/interface.rst (Slices that go back) as a P picture,
+read by a temporal B picture, fails on the 1.0 RTL at the first motion beat of
+the dropped slice (macroblock 3), which that intake decodes a second time, and
+passes on this RTL.
 
-The loop table comes from make place on the 1.0 RTL (8204937) and on this RTL
-with today's flow, at SS in func mode with placement parasitics and ideal
-clocks, through the same two checks as above::
+The loop table comes from make place on the 1.0 RTL (8204937) and on this
+RTL, both with the flow of 8204937, at SS in func mode with placement
+parasitics and ideal clocks, through the same two checks as above::
 
     report_checks -path_delay max -from [get_cells {u_mvp_lane*.p1_*}] -to [get_cells {u_context.g_row*.motion*}]
     report_checks -path_delay max -from [get_cells {u_context.g_row*.motion*}] -to [get_cells {u_mvp_lane*.p1_*}]
@@ -172,7 +173,7 @@ registers                                       13,322      13,341
 ==============================================  ==========  ==========
 
 Neither loop half carries the change, so their moves are placement noise, as
-is the worst endpoint, a strength-lane register in both. The 19 new registers
+is the worst endpoint, in the strength path in both. The 19 new registers
 hold the address after the last decoded macroblock and the flag of a part 0
 that goes back. The intra start adds one term to the fast issue from syn_data,
 whose worst path stays above 300 ps.

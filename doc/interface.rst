@@ -327,14 +327,15 @@ costs no cycle.
 
 An intra word is taken as soon as it is offered after its header. Its
 macroblock's first slot begins on the edge the word is taken if its header
-leaves the link on that same edge and the slots of the macroblock before it
-have ended by then, like a first block word. Otherwise the slot begins on the
-edge after the take at the earliest. So an intra macroblock also starts 2 cycles after the last block's
-slot behind a 4x4 quadrant, with a picture start and both slice words in front
-of it. For example, with edge 0 the slot of the last 4x4 block, taken at -3,
-the picture start is taken at -2, slice part 0 at -1, part 1 at 0 and the
-header at 1. The header leaves the link at 2, the intra word is taken at 2,
-and the intra macroblock's first slot begins at 2.
+leaves the link on that same edge and the macroblock could start there with a
+first block word instead. Otherwise the slot begins on the edge after the take
+at the earliest. With every output ready, an intra macroblock therefore also
+starts 2 cycles after the last block's slot behind a 4x4 quadrant, with a
+picture start and both slice words in front of it. For example, with edge 0
+the slot of the last 4x4 block, taken at -3, the picture start is taken at -2,
+slice part 0 at -1, part 1 at 0 and the header at 1. The header leaves the
+link at 2, the intra word is taken at 2, and the intra macroblock's first slot
+begins at 2.
 
 
 Motion beats (mv_data)

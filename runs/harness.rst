@@ -59,11 +59,12 @@ not the abstract. With -infinite_cap each layout routes in about a second.
 ``make harness`` took 8 s on four threads with the views built, and
 ``make harness-broken`` 7 s.
 
-Results
--------
+First run, pins on M5
+---------------------
 
-``make harness`` exits 2: every check passed at R0, and at MY the pin check
-failed on 237 pins, which is a fault of the views (below).
+On the views of 8204937 ``make harness`` exited 2: every check passed at R0,
+and at MY the pin check failed on 237 pins, which was a fault of the views
+(below, mended since).
 
 ========================================  ===============  ===============
 Check                                     R0               MY
@@ -180,11 +181,46 @@ mv_ready removed from pdec_shift_FF.lib         timing    mv_ready has no setup 
     ...
     harness_straps FAIL
 
+North and south pins on M7
+--------------------------
+
+No die width mends the fault above: the reserved tracks need the width to be
+32 nm over a multiple of 192 nm, and that is 32 nm over a multiple of 48 nm
+as well. Only the M7 grid is kept at MY. flow/pins_m7.tcl (1babd2f) therefore
+moves each pin that place_pins puts on the north or south edge to the nearest
+M7 track that is neither reserved nor taken by a strap, keeping the order
+that place_pins gave. The layout check (scripts/check_layout.tcl) now holds
+those 237 pins to M7, and the router closes the block with 0 violations.
+
+On the layout of a7d5aba, with the port changes of runs/liberty_arc.rst, and
+the views of ``make views`` there, ``make harness`` passed every check at both
+orientations and ``make harness-broken`` passed (each damaged view failed its
+check):
+
+========================================  ===============  ===============
+Check                                     R0               MY
+========================================  ===============  ===============
+router DRC violations (drt::check_drc)    0                0
+block pins reached from the planned edge  619 of 619       619 of 619
+reached, west/east/north/south            130/252/101/136  252/130/101/136
+pins off the chip's tracks                0                0
+chip nets straight on reserved tracks     1,212 of 1,212   1,212 of 1,212
+VDD, VSS straps reached at both ends      597, 597         597, 597
+worst setup, func SS / shift SS           +616.9 / +7,952.3  +616.1 / +7,952.2
+worst hold, SS / FF                       +46.6 / +13.1    +46.4 / +14.0
+========================================  ===============  ===============
+
+The timing now reads the shift models of ``make views`` (pdec_shift_SS.lib
+and pdec_shift_FF.lib), not stand-ins, and no longer adds 7 ps to the setup
+of fab_rd_valid, since the models agree with the block there. The worst
+setup in functional mode at SS is syn_valid's, and the worst hold at FF is
+the capture of fab_rd_ready.
+
 Not checked
 -----------
 
 The TT corner was not timed. The harness's clock tree is ideal at the mean
 arrival, not built, and its registers' own supply rails are not joined to the
-ring. The shift models were stand-ins made here, not the shift views
-themselves. Antenna, density and the sign-off command were not run on the
-harness, and no damaged view was tried at MY.
+ring. Antenna, density and the sign-off command were not run on the harness,
+and no damaged view was tried at MY. The first run's shift models were
+stand-ins made in a session that is not kept.

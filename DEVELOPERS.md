@@ -28,6 +28,14 @@ tree, routing, the hold ECO and the GDS merge in about five minutes.
 placement or global route (`5_report_grt.log`), and a run is recorded in
 runs/runs.csv with a record in runs/ when it decides something.
 
+## Views
+
+`make -j 3 views liberty-check` writes and checks the hand-off views with
+one session for each mode and corner, three side by side (about ten
+minutes); `make signoff` makes its scripts that way. `make harness` reads the
+views as a chip would, and `make arc-trace TRACE_PORT=NAME` times one input's
+setup path as the block and as the timing model see it.
+
 ## Tests and sign-off
 
 - `make ci` is the test command that CI runs on a clean clone (`.ci/run`).

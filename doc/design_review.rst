@@ -7,7 +7,10 @@ Each finding below is a case worked through the plan that failed. DR-20 and
 DR-21 came later, from directed bench steps on the RTL, and DR-22 to DR-27
 from a review of the changed intake (two slice words, block words taken
 ahead of their slots) by a reader of the requirements and the changed plan
-and interface sections alone. The table
+and interface sections alone. DR-28 to DR-30 came from a review of the
+release 1.1 intake change (intra word taken with its header, slices that go
+back, bounded context writes) by a reader of the requirements, the changed
+interface and plan sections and the RTL diff alone. The table
 gives its severity, the fix now in doc/plan.rst and doc/interface.rst, and the
 test or run that covers it. Bench runs are named as in tb/README.rst.
 
@@ -325,3 +328,37 @@ test or run that covers it. Bench runs are named as in tb/README.rst.
      - Bench run workload, starts step: a spatial B_Skip right after a slice
        start behind a 4x4 quadrant, and a spatial B_Direct_16x16 first in its
        slice, checked against the model and for the 32-cycle cadence.
+   * - DR-28
+     - doc/interface.rst had an intra macroblock's first slot begin on the
+       edge its intra word is taken whenever its header leaves the link on
+       that edge and the slots before it have ended. The RTL also needs the
+       top-line window on the macroblock, which it is not for the first
+       macroblock after rst_n, after a picture cut short by a picture start
+       and after a slice that leaves a gap, and it held an intra start back
+       while mv_ready was low and the motion queue full.
+     - medium
+     - doc/interface.rst gives the exact condition and names the three cases
+       that start a cycle later at the earliest. A full motion queue no
+       longer holds back an intra start (rtl/pdec_mvp_ctrl.sv), since an
+       intra macroblock gives no motion beat.
+     - None yet. A directed step for the three late cases and the full
+       motion queue is still being brought up and is not part of the bench.
+   * - DR-29
+     - A slice start that goes back after its picture's last macroblock was
+       checked for STATUS.col_list under Slices that go back and dropped
+       without that check under Malformed streams.
+     - low
+     - doc/interface.rst applies the malformed rule once the picture has
+       ended: both words are dropped with STATUS.syntax, and col_list is
+       not checked.
+     - Bench run direct, slices-back step: a temporal B picture whose one
+       slice covers every address, then a slice start back at 0 naming a
+       list 1 position 0 that is not the co-located picture.
+   * - DR-30
+     - The STATUS table described syntax as a reserved kind or a slice part
+       out of order, which leaves out most of the dropped words.
+     - low
+     - The table now refers to every word dropped under Malformed streams
+       and Slices that go back.
+     - Bench run direct, syntax words step: STATUS read after each of 19
+       dropped words of every kind named, syntax alone each time.

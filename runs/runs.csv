@@ -41,3 +41,9 @@ close-1,267c0a2,final,8,142.3,0.0,5.4,96,0,19446.7,53772,make signoff on a clean
 ci-release,dedda92,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME on 15 cores: exit 0 in 14 min 49 s; bench 17 of 17; coverage and mutants pass (mutants 592 s); lanes pass; equivalence and layout check pass; early PARTIAL (4 passed)
 place-intra,2b5a019,placement,8,131.1,0.0,-254.6,,,18995,49001,intra word taken with its header on the edge the first slot begins; context index widths; slices that go back dropped; make bench on fb7e753: workload 32.00 and latency 7; intra starts 80 on time; slices back 11 dropped; coverage 99.4/97.9; mutants 27 of 30 and 20 of 20; lanes pass; equivalence EQUIVALENT; forwarding loop +282.6 and +449.1 ps (1.0 RTL in the same flow +243.2 and +420.5 ps; 48965 cells)
 views-points,8204937,final,8,,,,,,,,make views liberty-check on this checkout's own layout: both modes at three port conditions (ideal; BUFx4 slews and 10 fF; 80 ps and 20 fF); fails on fab_rd_valid setup (6.25 ps at SS) and on the setup of mv_ready (3.01 ps) rp_write (2.49 ps) and rp_req (2.36 ps) once their pins see a slew (runs/views.rst)
+afifo-1,610e486,final,8,,,,,,,54443,read FIFO in_ready off the subtractor; Liberty check passes at the first entry (fab_rd_valid -0.01 ps at SS); 3993 hold cells; size report misses its 53900 bar; bench 17 of 17; equivalence EQUIVALENT
+arc-1,91aeeac,final,8,149.2,0.0,4.6,,0,,53672,port buffers and port nets held in hold repair; delay cells on clk paths that keep 100 ps of setup; 3547 hold cells; sign-off slack at setup and hold; Liberty check misses syn_ready clock-to-output at TT (+3.39 ps slow)
+arc-2,1babd2f,final,8,,,,,0,,53517,north and south pins on free M7 tracks; harness passes at MY; Liberty check misses mv_ready setup at SS (-2.09 ps) through a full adder's carry-to-sum arc
+arc-3,2a830a5,final,8,,,,,0,,53715,25 adders in port cones rebuilt from plain gates; none left in any port cone; equivalence EQUIVALENT; Liberty check misses rp_ack clock-to-output at SS (+2.57 ps slow)
+pb-1,0ea9cdc with flow/port_buffers.tcl,final,8,101.5,,1.4,,0,,52957,port buffers at their pins; Liberty check passes every model of both modes at three port conditions (largest 1.62 ps); views and check in 10 min 28 s with make -j 3 (global-route figures)
+pre-close,a7d5aba,final,8,137.1,0.0,5.1,,0,,53156,the release RTL and flow; sign-off slack and electrical pass; LVS pass; Liberty check passes the functional models (1.37 ps) and misses the shift models' rp_req and rp_write setup (+7.67 ps slow); harness passes at R0 and MY; scan and reset simulations pass

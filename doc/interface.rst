@@ -282,7 +282,8 @@ Malformed streams
 Words that break the order above are dropped and set STATUS.syntax:
 
 * a block or intra word that no macroblock expects;
-* a header while a macroblock still expects words;
+* a header while a macroblock still expects words, and a header after a
+  picture start that no complete slice start has followed yet;
 * a slice part inside a macroblock or outside a picture, part 1 out of
   order, or a part number above 1 (part 0 always starts a new slice start and
   abandons an unfinished one without a flag);

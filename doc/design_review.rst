@@ -341,8 +341,11 @@ test or run that covers it. Bench runs are named as in tb/README.rst.
        that start a cycle later at the earliest. A full motion queue no
        longer holds back an intra start (rtl/pdec_mvp_ctrl.sv), since an
        intra macroblock gives no motion beat.
-     - None yet. A directed step for the three late cases and the full
-       motion queue is still being brought up and is not part of the bench.
+     - Bench run workload, intra slots step (also +test=intra_slots): an
+       intra macroblock behind a full motion queue with mv_ready low, whose
+       slot begins one cycle late on the RTL before the fix, two more that
+       must start on the edge the intra word is taken, and the three late
+       cases, each with the 32-cycle cadence behind it.
    * - DR-29
      - A slice start that goes back after its picture's last macroblock was
        checked for STATUS.col_list under Slices that go back and dropped

@@ -49,6 +49,13 @@ decoded address is not decoded      decoded such a slice again, so the picture t
                                     more staging entries than it has, and its
                                     write stream held more records than a reader
                                     expects
+a full motion queue no longer       review finding DR-28: an intra macroblock gives
+holds back an intra start           no motion beat
+the read FIFO's in_ready selects    Liberty check: the port's path ran through
+between two occupancy compares      the subtractor's carry-to-sum arc, which the
+of the registered pointers          timing model leaves out, and the model stated
+                                    the setup of fab_rd_valid 6.21 ps early
+                                    (runs/liberty_arc.rst)
 ==================================  ===============================================
 
 
@@ -500,8 +507,16 @@ about the die's center, a track at x lands at W - x, which is again a reserved
 position only if W = 32 + 192k nm. A die 0.192n um wide would put the mirrored
 tracks half a pitch off the chip's grid.
 
-North and south pins use M5, and east and west pins M4 or M6. No pin, wire or
-strap uses a reserved M7 track.
+North and south pins use M7, each on a track that is neither reserved nor a
+strap, and east and west pins M4 or M6. No pin, wire or strap uses a reserved
+M7 track. The width that keeps the reserved tracks at MY is 32 nm over a
+multiple of the 48 nm M5 pitch, so an M5 pin would land 8 nm beside the
+chip's M5 track at MY, while an M7 pin stays on the chip's grid.
+
+Every port's buffer stands at its pin, and no full or half adder stands in a
+port's cone. Both keep the timing models equal to the block's own timing:
+the model writer leaves out an adder's carry-to-sum arc, and the growth of a
+long pin wire's delay with the slew of the edge (runs/liberty_arc.rst).
 
 The outline was fixed at RTL freeze (commit dc781b5) from the synthesized cell
 area of that RTL, 7,429.8 um2, and the SRAMs' 10,134.6 um2. A 50% starting

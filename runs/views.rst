@@ -293,3 +293,10 @@ Not checked: the clock tree insertion, pulse width and period tables, the
 output transition tables, and the early input-to-output arcs as before. The
 driver's late slew stands for early timing too, since the model has one
 table an edge. No model was read into a chip top.
+
+Both misses of this layout have since been removed at their causes
+(runs/liberty_arc.rst): no adder stands in a port's cone, and every port
+buffer stands at its pin, so the pin wires of mv_ready, rp_req and rp_write
+are gone. The chip top adds nothing to those arcs any more. Run side by side
+(``make -j 3``), the views and the check took 10 min 28 s on the layout of
+run pb-1. The release layout's figures are in runs/release.rst.

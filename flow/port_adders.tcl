@@ -48,6 +48,8 @@ proc new_cell {master_name name} {
   return [odb::dbInst_create [ord::get_db_block] [master $master_name] $name]
 }
 
+# A net must not share its name with an instance: the SPEF name map then
+# holds both, and extraction leaves the net without parasitics.
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -76,7 +78,7 @@ dict for {name kind} $cones {
   # carry, inverted
   if {$kind eq "full"} {
     set majority [new_cell MAJx2_ASAP7_75t_L ${stem}_majority]
-    set majority_net [new_net ${stem}_majority]
+    set majority_net [new_net ${stem}_majority_out]
     [$majority findITerm A] connect $a
     [$majority findITerm B] connect $b
     [$majority findITerm C] connect $ci
@@ -98,7 +100,7 @@ dict for {name kind} $cones {
   # sum, inverted
   if {$kind eq "full"} {
     set half [new_cell XOR2x1_ASAP7_75t_L ${stem}_half]
-    set half_net [new_net ${stem}_half]
+    set half_net [new_net ${stem}_partial_sum]
     [$half findITerm A] connect $a
     [$half findITerm B] connect $b
     [$half findITerm Y] connect $half_net

@@ -192,10 +192,10 @@ M7 track that is neither reserved nor taken by a strap, keeping the order
 that place_pins gave. The layout check (scripts/check_layout.tcl) now holds
 those 237 pins to M7, and the router closes the block with 0 violations.
 
-On the layout of a7d5aba, with the port changes of runs/liberty_arc.rst, and
-the views of ``make views`` there, ``make harness`` passed every check at both
+On the release layout (close-3 at bc8261f, runs/release.rst), with the port
+changes of runs/liberty_arc.rst, ``make harness`` passed every check at both
 orientations and ``make harness-broken`` passed (each damaged view failed its
-check):
+check). The layout of a7d5aba gave the same figures:
 
 ========================================  ===============  ===============
 Check                                     R0               MY

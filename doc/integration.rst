@@ -9,8 +9,8 @@ the block's shapes and timing but not the rules behind them, which are
 collected here. Ports, words and registers are described in
 doc/interface.rst.
 
-Figures below come from the release layout, the closing sign-off run at
-267c0a2 (runs/release.rst), unless another run is named. Exact pin positions
+Figures below come from the release layout, the closing sign-off run close-3
+at bc8261f (runs/release.rst), unless another run is named. Exact pin positions
 are those of its pdec.lef.
 
 
@@ -50,27 +50,30 @@ Pins
 The die is 232.544 by 157.68 um. Signal pins sit on the edges below, each
 group within the span given (in um from the south-west corner, along the
 edge). East and west pins alternate between M4 and M6 on the horizontal
-tracks. North and south pins are on M5.
+tracks. North and south pins are on M7, each on a track that is neither
+reserved for the chip nor taken by a supply strap, because only the M7 grid
+survives a placement at MY (see Chip harness).
 
 =====  ==========  ===============================================  ============
 Edge   Layer       Ports                                            Span, um
 =====  ==========  ===============================================  ============
-west   M4, M6      syn_valid, syn_ready, syn_data[127:0]            41.4-81.5
+west   M4, M6      syn_valid, syn_ready, syn_data[127:0]            47.1-89.6
 east   M4, M6      mv_valid, mv_ready, mv_data[112:0]               62.9-92.6
 east   M4, M6      ipm_valid, ipm_ready, ipm_data[68:0]             44.5-62.5
 east   M4, M6      bs_valid, bs_ready, bs_data[63:0]                15.3-32.2
-south  M5          fab_clk, fab_rst_n, fab_rd_valid, fab_rd_ready,  34.0-81.0
+south  M7          fab_clk, fab_rst_n, fab_rd_valid, fab_rd_ready,  30.4-81.1
                    fab_rd_data[63:0], fab_rd_last
-south  M5          fab_wr_valid, fab_wr_ready, fab_wr_data[63:0],   151.7-186.6
+south  M7          fab_wr_valid, fab_wr_ready, fab_wr_data[63:0],   152.9-188.2
                    fab_wr_last
-north  M5          clk, rst_n, rp_clk, rp_rst_n, rp_req, rp_ack,    71.5-152.8
+north  M7          clk, rst_n, rp_clk, rp_rst_n, rp_req, rp_ack,    71.5-133.8
                    rp_write, rp_addr[7:0], rp_wdata[31:0],
                    rp_rdata[31:0]
-north  M5          scan_en, scan_mode, scan_in[9:0], scan_out[9:0]  3.9-212.5
+north  M7          scan_en, scan_mode, scan_in[9:0], scan_out[9:0]  3.9-200.2
 =====  ==========  ===============================================  ============
 
-Pin shapes are 0.084 um deep on M4 and M5 and 0.069 um on M6. The spans follow
-flow/pins.tcl: the west and east pins stay below the SRAM row, the fabric
+Pin shapes are 0.084 um deep on M4, 0.069 um on M6 and 0.07 um on M7, and an
+M7 pin is 0.032 um wide. Every port's buffer stands at its pin. The spans
+follow flow/pins.tcl: the west and east pins stay below the SRAM row, the fabric
 streams stand beside their own end of the staging SRAM pair, and the
 register-port group (with clk and rst_n) is centred on the north edge within
 45 um either side. The scan pins are spread along the north edge near the
@@ -87,12 +90,12 @@ the clock of its own domain (doc/interface.rst, Ports).
 Clock      Pin          Function    Shift      Uncertainty       Insertion, SS /
                                                 (setup, hold)     TT / FF, ps
 =========  ===========  ==========  =========  ================  ==================
-clk        north, M5    800 MHz     100 MHz    40 ps, 10 ps      157-278 / 117-206
-                                                                 / 94-166
-fab_clk    south, M5    600 MHz     100 MHz    50 ps, 50 ps      122-137 / 89-102
-                                                                 / 69-83
-rp_clk     north, M5    100 MHz     100 MHz    300 ps, 300 ps    90-110 / 68-82
-                                                                 / 55-67
+clk        north, M7    800 MHz     100 MHz    40 ps, 10 ps      177-265 / 134-200
+                                                                 / 110-163
+fab_clk    south, M7    600 MHz     100 MHz    50 ps, 50 ps      124-155 / 92-119
+                                                                 / 74-99
+rp_clk     north, M7    100 MHz     100 MHz    300 ps, 300 ps    88-107 / 67-79
+                                                                 / 55-64
 =========  ===========  ==========  =========  ================  ==================
 
 The insertion is the shortest and longest clock path from the pin in each
@@ -199,15 +202,15 @@ no helper. The environment is a BUFx4_ASAP7_75t_L driver on every input and
 =========  ========  ========  ========
 Clock      SS, ps    TT, ps    FF, ps
 =========  ========  ========  ========
-clk        249.0     183.1     145.7
-fab_clk    128.8     95.3      77.0
-rp_clk     101.0     75.8      61.6
+clk        236.4     177.1     142.9
+fab_clk    133.8     99.9     81.7
+rp_clk     98.8     74.1     60.1
 =========  ========  ========  ========
 
 These are the mean register arrivals from the clock pin at each corner, with
 extracted parasitics (``make liberty-check``). For example, at SS syn_data
-may settle at its pin up to 249.0 + 500 = 749.0 ps after a rising edge at the
-clk pin, and syn_ready is valid at its pin by 1,250 + 249.0 - 500 = 999.0 ps
+may settle at its pin up to 236.4 + 500 = 736.4 ps after a rising edge at the
+clk pin, and syn_ready is valid at its pin by 1,250 + 236.4 - 500 = 986.4 ps
 after the edge that launched it.
 
 The timing models carry the block's side of every budget as arcs. Their
@@ -239,24 +242,22 @@ The environment is that of the constraints. The heavy point doubles its load
 and takes a slew that a long chip net reaches at SS. 80 ps is an index point
 of every slew axis in the models, and 20 fF stays inside every load axis,
 the shortest of which reaches 20.7 fF above its pin's capacitance. On the
-layout of runs/views.rst (built at 8204937, which gives the release run's
-fab_rd_valid figures at the first entry) every figure agrees within 2 ps but
-these, the same in both modes:
+release layout every figure of the functional models agrees with the
+block's own timing within 2 ps at all three points (largest 1.37 ps, a
+clock-to-output at SS), and so does every figure of the shift models but
+one. Their setup of rp_req and rp_write is up to 7.67 ps (SS) above the
+block's own shift timing: the worst paths of both end on D pins of scan
+flops, and with scan_en held at 1 the model writer takes another setup arc
+of those pins than the block's timer and sign-off's do. It is on the slow
+side, and in shift mode those D pins capture nothing.
 
-* The setup of fab_rd_valid against a rising fab_clk, which the models give
-  6.21 ps (SS), 4.56 ps (TT) and 3.31 ps (FF) lower than the block's own
-  timing at ideal edges, and up to 6.25 ps lower at the other points. Its
-  worst path runs through a delay cell with a slow edge. The chip top must
-  add 7 ps to that arc.
-* The setup of mv_ready, rp_req and rp_write once their pins see a slew,
-  which the models give up to 3.01 ps (mv_ready, SS, environment), 2.49 ps
-  (rp_write) and 2.36 ps (rp_req) lower than the block's own timing. Each of
-  these pins reaches its input buffer over a long wire (about 9 fF each),
-  whose delay grows with the slew of the edge, from 0.69 of its RC delay at
-  an ideal edge toward the whole of it. The models keep the wire's delay at
-  an ideal edge and let only the buffer's delay follow the slew. The chip
-  top must add 4 ps to the setup of mv_ready and 3 ps to that of rp_req and
-  rp_write.
+Two causes had kept models and block apart, and both are removed in the
+layout (runs/liberty_arc.rst). The kit's full and half adders time their sum
+output from their carry output as well, and the model writer does not follow
+an arc between two outputs of one cell, so no adder stands in a port's cone.
+A long wire between a pin and its buffer has a delay that grows with the
+slew of the edge, which the models leave out, so every port buffer stands at
+its pin.
 
 The shift models carry the same arcs as the functional models, against the
 100 MHz shift clocks: setup and hold of every scan_in bit and clock-to-output
@@ -264,10 +265,9 @@ of every scan_out bit, which the check requires, and every functional port
 too. We keep the functional ports in them, because sign-off times those ports
 in shift mode against their functional budgets (signoff/pdec.toml). Static
 timing still checks the D pins of the scan flops with scan_en high, and the
-outputs are still driven from registers. Their figures equal the functional
-models' within 0.4 ps, except the setup of scan_in[1] at its first flop
-(u_regs.rdata_q[15], pin SI), which is up to 6.5 ps lower in shift mode (SS,
-falling edge). Each model agrees with its own mode's timing there.
+outputs are still driven from registers. The Liberty check holds each shift
+model to the block's own timing in shift mode, as it holds the functional
+models to functional mode.
 
 
 Supply straps
@@ -297,8 +297,8 @@ M6 straps (0.288 um, pitch 2.7 um), as in flow/pdn.tcl.
 
 The limit is 3% of 0.70 V, 21 mV, per rail from the chip's bumps to any cell.
 The block's own static drop with the supply fed only at the strap ends is
-1.28% (8.99 mV, close-1 at 267c0a2, runs/release.rst), at the workload's
-power plus 1.5 mW for each SRAM. That leaves the chip grid 12.01 mV (1.72%)
+1.23% (8.64 mV on VSS, close-3 at bc8261f, runs/release.rst), at the workload's
+power plus 1.5 mW for each SRAM. That leaves the chip grid 12.36 mV (1.77%)
 per rail up to the strap ends.
 
 
@@ -310,7 +310,8 @@ whose index i is a multiple of three belongs to the chip top. The reserved
 tracks therefore lie at x = 16 + 192 m nm, 1,212 of them across the die. The
 die width W is 0.192 n + 0.032 um (n = 1,211), so a track at x lands at W - x
 after MY, which is again a reserved position. The block has no pin, wire, via
-landing or strap on a reserved track.
+landing or strap on a reserved track. Its north and south pins stand on the
+M7 tracks that neither the chip nor a strap takes.
 
 The abstract declares the straps as pins (VDD and VSS, USE POWER and GROUND,
 each strap a full-height M7 rectangle with its two end squares), so that the
@@ -352,32 +353,28 @@ The harness registers take their clock at the block's mean register arrival
 (Port budgets), while the block's clock pins take the edge through the
 harness wire, and the models' arcs count from there. Note that an ideal clock
 at a block clock pin is moved early by the model's clock tree path instead
-(by 157 ps at SS for clk), so a chip that times with ideal clocks must run its
+(by 177 ps at SS for clk), so a chip that times with ideal clocks must run its
 own registers at 0 rather than at the mean, or it counts the tree twice.
 
 ==================================  ====================  ====================
 Check (make harness)                R0                    MY
 ==================================  ====================  ====================
-pins reached from their edge        619 of 619            382 of 619
-pins off the chip's tracks          0                     237
+pins reached from their edge        619 of 619            619 of 619
+pins off the chip's tracks          0                     0
 chip nets straight on their tracks  1,212 of 1,212        1,212 of 1,212
 straps reached at both ends         597 VDD, 597 VSS      597 VDD, 597 VSS
 router violations                   0                     0
-worst setup, func and shift at SS   +627.6, +7,965.4 ps   +627.2, +7,965.3 ps
-worst hold at SS and FF             +49.3, +6.6 ps        +49.2, +6.6 ps
+worst setup, func and shift at SS   +616.9, +7,952.3 ps   +616.1, +7,952.2 ps
+worst hold at SS and FF             +46.6, +13.1 ps       +46.4, +14.0 ps
 ==================================  ====================  ====================
 
-At MY the north and south pins (all 237 on M5) lie 8 nm east of the M5
-tracks that they sit on at R0. Because the block is 32 nm wider than a
-multiple of 48 nm, a pin at 12 + 48 i nm from the block's west edge lands at
-20 + 48 j nm from the die's west edge after MY, with the block at a multiple
-of 192 nm as the reserved tracks need. clk, for example, lies at
-131.000 to 131.024 um in the harness at MY, beside the track at 131.004 um.
-The router finds no way into those pins on the kit's grid. With the chip's M5
-tracks at 20 + 48 i nm the harness at MY routed with no violation and every
-other check passed, so a chip that places pdec only at MY must move its M5
-tracks that way, and a chip that places it both ways cannot serve both on one
-M5 grid.
+The harness found one fault of the views, now mended. With the north and
+south pins on M5, all 237 of them lay 8 nm east of the chip's M5 tracks at
+MY: the block is 32 nm wider than a multiple of the 48 nm M5 pitch, so a pin
+at 12 + 48 i nm from the block's west edge lands at 20 + 48 j nm after MY
+with the block at a multiple of 192 nm, as the reserved tracks need. No die
+width keeps both the M5 grid and the reserved M7 tracks at MY, so those pins
+now stand on free M7 tracks, whose grid the die width keeps.
 
 The models time 33 ports in neither mode, and the chip may leave them
 untimed: scan_en and scan_mode, which each mode holds constant, bit 3 of every
@@ -406,18 +403,18 @@ lengths below are the trace of scripts/scan_chains.py on this layout.
 =====  =========  =====
 Chain  Clock      Flops
 =====  =========  =====
-0-3    clk        1,559
-4-7    clk        1,560
+0      clk        1,561
+1-7    clk        1,562
 8      fab_clk    610
 9      rp_clk     172
 =====  =========  =====
 
-Chain n runs from scan_in[n] to scan_out[n]. The 13,258 scan flops are all on
+Chain n runs from scan_in[n] to scan_out[n]. The 13,277 scan flops are all on
 these chains, and the 338 clock gates take their test enable from scan_en, so
 they pass the clock in shift. Each of the 171 links of chain 9 has a
 falling-edge lockup flop, which meets the 300 ps hold uncertainty of rp_clk
 with half a shift period. It does not add a shift cycle, but it inverts. A full
-load takes 1,560 shift cycles, 15.6 us at
+load takes 1,562 shift cycles, 15.62 us at
 100 MHz. Each chain's inversion is listed in tb/gate/README.rst. The reset and
 port synchronizers stay out of the chains. The chip's tester drives scan_in
 and samples scan_out against the chain's own clock, with 40% of the period
@@ -463,21 +460,17 @@ make harness-broken          each harness check on a damaged view, which must fa
 Open
 ----
 
-The release run (close-1 at 267c0a2) passed the sign-off command with 28
+The release run (close-3 at bc8261f) passed the sign-off command with 28
 checks. Open for the integrator:
 
-* The timing models give the setup of fab_rd_valid against a rising fab_clk
-  6.21 ps (SS), 4.56 ps (TT) and 3.31 ps (FF) lower than the block's own
-  timing, so the chip top adds 7 ps to that arc (see Port budgets).
-* With a slew at their pins, the models give the setup of mv_ready, rp_req
-  and rp_write up to 3.01 ps lower than the block's own timing (runs/views.rst,
-  the check beyond the first table entry), so the chip top adds 4 ps to
-  mv_ready and 3 ps to the other two (see Port budgets).
-* Hold inside the block is met by 5.4 ps at FF. A chip's flat timing can
+* The shift-mode models give the setup of rp_req and rp_write up to 7.67 ps
+  (SS) slower than the block's own shift timing (see Port budgets and
+  signoff/pending). Every other figure agrees within 2 ps.
+* Hold inside the block is met by 5.1 ps at FF. A chip's flat timing can
   read hold inside a block a few picoseconds worse than the block alone, so
   the chip's own flat timing of the block's paths decides.
 * The SRAM views are typical only, so the SRAMs' timing at SS and FF, their
   power and the IR drop they cause are estimates.
-* At MY the 237 M5 pins of the north and south edges lie 8 nm off the M5
-  grid that serves R0, so the chip must move its M5 tracks to
-  20 + 48 i nm for a block at MY (see Chip harness).
+* The abstract leaves open every M7 track over the block that the block does
+  not use, so only the chip's own rules keep its M7 routes over pdec on the
+  reserved tracks (see Chip harness).

@@ -49,3 +49,4 @@ pb-1,0ea9cdc with flow/port_buffers.tcl,final,8,101.5,,1.4,,0,,52957,port buffer
 pre-close,a7d5aba,final,8,137.1,0.0,5.1,,0,,53156,the release RTL and flow; sign-off slack and electrical pass; LVS pass; Liberty check passes the functional models (1.37 ps) and misses the shift models' rp_req and rp_write setup (+7.67 ps slow); harness passes at R0 and MY; scan and reset simulations pass
 close-2,735b663,final,8,,,,,0,,53156,make signoff on a clean clone; stopped after the sign-off command failed parasitics (28 nets of flow/port_adders.tcl named like their driving gates had no parasitics); project scripts all passed but liberty-check (shift models' rp_req and rp_write setup up to 7.67 ps slow)
 close-3,bc8261f,final,8,137.1,0.0,5.1,122,0,19393.7,53156,make signoff on a clean clone with an empty build: SIGNOFF PASS (28 checks); project scripts all pass but liberty-check (shift models' rp_req and rp_write setup up to 7.67 ps slow); IR 1.23%; power 51.80 mW; 3359 hold cells; harness passes at R0 and MY
+ci-11,836100d,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME while close-3's sign-off and release runs loaded the machine: exit 0 in 47 min 2 s; bench 17 of 17; mutants 27 of 30 and 20 of 20 (1191 s); coverage (1460 s); lanes pass; layout, equivalence and early pass

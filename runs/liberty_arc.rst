@@ -176,3 +176,33 @@ three points in 10 min 28 s:
 The same layout routed with 0 violations at 52,957 standard cells, with
 +101.5 ps of setup and +1.4 ps of hold at global route. The clock-to-output
 figures of rp_ack stayed inside 2 ps there (largest +1.62 ps at SS).
+
+Shift models and the scan flops' D pins
+---------------------------------------
+
+On the layout of a7d5aba, and again on the release layout (close-3), the
+shift models stated the setup of rp_req and rp_write against rp_clk up to
+7.67 ps (SS), 5.10 ps (TT) and 3.88 ps (FF) above the block's own shift
+timing, at all three port conditions, while the functional models agreed
+within 1 ps on the same arcs. The worst paths of both ports end on the D pin
+of a scan flop in the register port (u_regport.queue_count_q[2], SDFHx1).
+At SS, rise:
+
+================================================  ==========
+Session                                           setup, ps
+================================================  ==========
+block's own timing, func and shift                983.94
+functional model                                  983.95
+shift model (scan_en held at 1)                   991.29
+shift constraints with scan_en held at 0          983.95
+================================================  ==========
+
+OpenROAD's timer, on the same path with the constraints of each mode, takes
+19.27 ps of library setup at the flop in both modes, as the block's timer
+does. The kit gives that D pin setup arcs conditioned on !SE and one without
+a condition. Under scan_en held at 1 the model writer takes another of them
+than the timers do, which both keep the arc of functional mode. The model is
+the slower one, and in shift mode those D pins capture nothing. Writing the
+shift models with scan_en at 0 would remove the difference, but the models
+would then no longer be shift-mode models, so that was not done. The row
+stands in signoff/pending.

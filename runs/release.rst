@@ -1,5 +1,120 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1: close-3
+--------------------
+
+The closing run of release 1.1, close-3, cloned main at bc8261f into an
+empty folder beside the project, linked its build/ to an empty cache folder
+and ran ``make signoff`` once with an empty HOME, with the tools on four
+threads, the views three sessions at a time and the sign-off command on
+eight. It took 71 min 48 s.
+
+An earlier closing run, close-2 at 735b663, was stopped once the sign-off
+command had failed one check::
+
+    FAIL  parasitics   0 of 3 items passed, 280 s
+        fail SS: 28 of 55801 loaded nets have no or partial parasitics
+        (unrouted or open?): port_adder_0_half, port_adder_0_majority,
+        port_adder_10_half, port_adder_11_half, port_adder_12_majority and 23 more
+
+flow/port_adders.tcl had given each new net the name of the gate that drives
+it, so the SPEF name map held both names and the nets lost their
+parasitics. The nets were renamed (bc8261f), ``signoff run --only
+parasitics`` on the rebuilt layout passed 3 of 3, and the layout is otherwise
+the same: its 6_final.def differs from close-2's only in those names. close-2
+had passed lock, placement, size, design, grid, LVS, electrical, slack and
+corners before it was stopped, and of the project's scripts every one but
+the Liberty check.
+
+Verdict
+-------
+
+The sign-off command passed. From its log::
+
+    PASS  equiv        6 of 6 items passed, 686 s
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed, 3342 s
+    PASS  drc          3 of 3 items passed, 3413 s
+    PASS  mutants      2 of 2 items passed, 3583 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_mb=32 bench_latency_cycles=7 synth_cells=44933 die_area_um2=36668 core_area_um2=35130 cell_area_um2=9259.1 wire_length_um=4.792e+05 power_mw=51.8 period_ns=1.25 setup_slack_ns=0.13706 hold_slack_ns=0.005058 timed_endpoints=56926 exceptions=14 excepted_endpoints=7804 max_delays_ns=12.917
+    SIGNOFF PASS pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    project scripts failed: liberty-check
+
+Not applicable, with the command's reasons, as in close-1. The DRC deck ran
+on 77 of the die's 384 windows, and LVS traced the GDS's metal and vias to
+the cells' pins.
+
+``signoff run signoff/pdec.toml -j 8 --release --out build/signoff/release``
+on the same build then passed as well, in 42 min 1 s::
+
+    PASS  mutants      2 of 2 items passed, 2513 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Of the project's scripts, every one passed but the Liberty check, which
+stands in signoff/pending:
+
+======================  ==========================================================
+Script                  Result
+======================  ==========================================================
+power-sources           597 VDD and 597 VSS straps, 2,388 feed points, equal to
+                        signoff/pdec_power.toml
+congestion-report       122 overflowing edges at global route, 5 over the south
+                        SRAM row and 0 over the north row, none vertical, worst
+                        overflow 1 (DR-12)
+views                   every view written, models one mode and corner a session
+track-report            0 on all six counts, GDS and LEF at R0 and MY
+liberty-check           FAIL: the shift models' setup of rp_req and rp_write up
+                        to 7.67 / 5.10 / 3.88 ps above the block's own shift
+                        timing at SS / TT / FF; the functional models and every
+                        other shift figure within 2 ps at all three points
+                        (largest 1.37 ps)
+platform-check          0 traces of M8, M9, V7, V8, V9 or Pad
+size-report             PASS: 53,156 standard cells after routing (bar 53,900),
+                        48,942 placed, 3,359 hold cells, SLVT 2.5%
+scan-sim                SCAN PASS: 10 chains, 13,277 flops, 171 lockups, 0 wrong
+reset-sim               RESET PASS on the RTL and the netlist, 0 unknown samples
+harness                 PASS at R0 and MY: 619 of 619 pins from their edges,
+                        1,212 chip nets straight, 597 and 597 straps, 0 router
+                        violations, setup and hold met in both modes at SS and FF
+the -broken runs        each failed on its damaged input, as it must
+======================  ==========================================================
+
+Figures
+-------
+
+=====================================  ==========================  ==========================
+Figure                                 close-3                     close-1 (release 1.0)
+=====================================  ==========================  ==========================
+setup slack, func SS                   +137.1 ps                   +142.3 ps
+hold slack, FF (func and shift)        +5.1 ps                     +5.4 ps
+hold slack, SS / TT                    +20.8 / +11.9 ps            +18.9 / +12.1 ps
+port skew, clk at SS                   17 ps (bar 62.5)            25 ps
+static IR drop, worst rail             1.23% (8.64 mV, VSS)        1.28% (8.99 mV)
+power at the workload, TT              51.80 mW                    52.17 mW
+bench cycles per macroblock, latency   32.00, 7 cycles             32.00, 7 cycles
+coverage, lines and branches           99.4%, 97.9%                99.4%, 97.9%
+mutants caught, all and control        27 of 30, 20 of 20          27 of 30, 20 of 20
+standard cells after routing           53,156                      53,772
+hold cells                             3,359                       3,805
+synthesized cells                      44,933                      45,063
+utilization after routing              55.6%                       55.7%
+router violations, DRC                 0, 0                        0, 0
+=====================================  ==========================  ==========================
+
+Not done in this run: the SRAMs' power and IR drop rest on their typical
+views and power.macro_mw, as the command notes. The shift models' miss is
+traced to the model writer (runs/liberty_arc.rst, tools/log_excerpts.rst)
+and has no fix in the layout.
+
+
+Release 1.0: close-1
+--------------------
+
 
 The closing run, close-1, cloned main at 267c0a2 into an empty folder beside
 the project, linked its build/ to an empty cache folder and ran
@@ -28,8 +143,8 @@ same netlist the ECO then gave five ends one delay cell each, that scan input
 among them. The same run had also shown the Liberty check's miss, which has
 no fix and was listed in signoff/pending before close-1 started.
 
-Verdict
--------
+Verdict, close-1
+~~~~~~~~~~~~~~~~
 
 The sign-off command passed. From its log::
 
@@ -74,8 +189,8 @@ reset-sim               RESET PASS on the RTL and the netlist
 the -broken runs        each failed on its damaged input, as it must
 ======================  ==========================================================
 
-Figures
--------
+Figures, close-1
+~~~~~~~~~~~~~~~~
 
 =====================================  ==========================
 Figure                                 close-1

@@ -203,8 +203,8 @@ no helper. The environment is a BUFx4_ASAP7_75t_L driver on every input and
 Clock      SS, ps    TT, ps    FF, ps
 =========  ========  ========  ========
 clk        236.4     177.1     142.9
-fab_clk    133.8     99.9     81.7
-rp_clk     98.8     74.1     60.1
+fab_clk    133.8     99.9      81.7
+rp_clk     98.8      74.1      60.1
 =========  ========  ========  ========
 
 These are the mean register arrivals from the clock pin at each corner, with

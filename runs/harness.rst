@@ -197,18 +197,18 @@ changes of runs/liberty_arc.rst, ``make harness`` passed every check at both
 orientations and ``make harness-broken`` passed (each damaged view failed its
 check). The layout of a7d5aba gave the same figures:
 
-========================================  ===============  ===============
-Check                                     R0               MY
-========================================  ===============  ===============
-router DRC violations (drt::check_drc)    0                0
-block pins reached from the planned edge  619 of 619       619 of 619
-reached, west/east/north/south            130/252/101/136  252/130/101/136
-pins off the chip's tracks                0                0
-chip nets straight on reserved tracks     1,212 of 1,212   1,212 of 1,212
-VDD, VSS straps reached at both ends      597, 597         597, 597
-worst setup, func SS / shift SS           +616.9 / +7,952.3  +616.1 / +7,952.2
-worst hold, SS / FF                       +46.6 / +13.1    +46.4 / +14.0
-========================================  ===============  ===============
+========================================  ==================  ==================
+Check                                     R0                  MY
+========================================  ==================  ==================
+router DRC violations (drt::check_drc)    0                   0
+block pins reached from the planned edge  619 of 619          619 of 619
+reached, west/east/north/south            130/252/101/136     252/130/101/136
+pins off the chip's tracks                0                   0
+chip nets straight on reserved tracks     1,212 of 1,212      1,212 of 1,212
+VDD, VSS straps reached at both ends      597, 597            597, 597
+worst setup, func SS / shift SS           +616.9 / +7,952.3   +616.1 / +7,952.2
+worst hold, SS / FF                       +46.6 / +13.1       +46.4 / +14.0
+========================================  ==================  ==================
 
 The timing now reads the shift models of ``make views`` (pdec_shift_SS.lib
 and pdec_shift_FF.lib), not stand-ins, and no longer adds 7 ps to the setup

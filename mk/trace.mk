@@ -8,7 +8,7 @@ TRACE_DIR = $(VIEWS)/arc_trace
 
 .PHONY: arc-trace
 
-arc-trace: $(BUILD)/views/done $(BUILD)/views/liberty_check/ports.sdc flow/views/arc_trace.tcl
+arc-trace: $(BUILD)/views/done $(BUILD)/views/liberty_check/ports.sdc flow/views/arc_trace.tcl flow/views/corner_libraries.tcl
 	mkdir -p $(TRACE_DIR)
 	for corner in $(VIEW_CORNERS); do \
 		$(call LAYOUT_SCRIPT,flow/views/arc_trace.tcl,arc_trace_$$corner,$(VIEW_VARIABLES) VIEW_CORNER=$$corner \

@@ -38,7 +38,7 @@ $(VIEWS)/no_driving_cell.sdc: constraints/pdec.sdc
 
 # SPEF and Liberty, one session a corner
 # Corners are targets of their own, so that make -j writes them side by side.
-$(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP)_%.lib &: $(FLOW)/final.done $(VIEWS)/no_driving_cell.sdc constraints/pdec_scan.sdc flow/views/corner.tcl
+$(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP)_%.lib &: $(FLOW)/final.done $(VIEWS)/no_driving_cell.sdc constraints/pdec_scan.sdc flow/views/corner.tcl flow/views/corner_libraries.tcl
 	$(call LAYOUT_SCRIPT,flow/views/corner.tcl,corner_$*,$(VIEW_VARIABLES) VIEW_CORNER=$* VIEW_MODE=func \
 		VIEW_SDC_FILES='$(abspath $(VIEWS)/no_driving_cell.sdc) $(CURDIR)/constraints/pdec_scan.sdc')
 	test -s $(VIEWS)/$(TOP)_$*.spef && test -s $(VIEWS)/$(TOP)_$*.lib
@@ -47,7 +47,7 @@ $(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP)_%.lib &: $(FLOW)/final.done $(VIEWS)/no_d
 # The chip top times scan shift at 100 MHz through these models. Each must
 # hold the setup and hold of every scan input and the clock-to-output of
 # every scan output, which the Liberty check requires.
-$(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/no_driving_cell.sdc constraints/pdec_scan.sdc flow/views/corner.tcl
+$(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/no_driving_cell.sdc constraints/pdec_scan.sdc flow/views/corner.tcl flow/views/corner_libraries.tcl
 	$(call LAYOUT_SCRIPT,flow/views/corner.tcl,shift_$*,$(VIEW_VARIABLES) VIEW_CORNER=$* VIEW_MODE=shift \
 		VIEW_SDC_FILES='$(abspath $(VIEWS)/no_driving_cell.sdc) $(CURDIR)/constraints/pdec_scan.sdc')
 	test -s $@
@@ -104,7 +104,6 @@ track-report-broken: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef
 LIBERTY_CHECK := $(VIEWS)/liberty_check
 LIBERTY_TOLERANCE_PS := 2
 LIBERTY_MODES := func shift
-PORT_ENVIRONMENT_FILES := $(foreach corner,$(VIEW_CORNERS),$(LIBERTY_CHECK)/environment_$(corner).tsv)
 PORT_TIMING = $(LIBERTY_CHECK)/port_timing_$(1)_$(2).tsv
 PORT_CONDITIONS = $(LIBERTY_CHECK)/port_conditions_$(1)_$(2).tsv
 PORT_TIMING_FILES := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),\
@@ -116,7 +115,7 @@ $(LIBERTY_CHECK)/ports.sdc: $(VIEWS)/no_driving_cell.sdc
 	@if grep -n 'set_max_delay.*get_ports' $@; then echo "$@ still bounds a port"; exit 1; fi
 	@cmp -s $< $@ && { echo "$< has no port bounds to take off"; exit 1; } || true
 
-$(LIBERTY_CHECK)/environment_%.tsv: $(VIEWS)/$(TOP)_%.spef $(SDC_FILES) flow/views/port_environment.tcl
+$(LIBERTY_CHECK)/environment_%.tsv: $(VIEWS)/$(TOP)_%.spef $(SDC_FILES) flow/views/port_environment.tcl flow/views/corner_libraries.tcl
 	mkdir -p $(LIBERTY_CHECK)
 	$(call LAYOUT_SCRIPT,flow/views/port_environment.tcl,port_environment_$*,$(VIEW_VARIABLES) VIEW_CORNER=$* \
 		PORT_ENVIRONMENT_OUT=$(abspath $@) PORT_ENVIRONMENT_SDC_FILES='$(addprefix $(CURDIR)/,$(SDC_FILES))')
@@ -124,7 +123,7 @@ $(LIBERTY_CHECK)/environment_%.tsv: $(VIEWS)/$(TOP)_%.spef $(SDC_FILES) flow/vie
 # One session a mode and corner: $(call port_timing_rule,MODE,CORNER)
 define port_timing_rule
 $(call PORT_TIMING,$(1),$(2)) $(call PORT_CONDITIONS,$(1),$(2)) &: $(VIEWS)/$(TOP)_$(2).spef \
-		$(LIBERTY_CHECK)/environment_$(2).tsv $(LIBERTY_CHECK)/ports.sdc constraints/pdec_scan.sdc flow/views/port_timing.tcl
+		$(LIBERTY_CHECK)/environment_$(2).tsv $(LIBERTY_CHECK)/ports.sdc constraints/pdec_scan.sdc flow/views/port_timing.tcl flow/views/corner_libraries.tcl
 	$$(call LAYOUT_SCRIPT,flow/views/port_timing.tcl,port_timing_$(1)_$(2),$$(VIEW_VARIABLES) VIEW_CORNER=$(2) \
 		PORT_TIMING_MODE=$(1) PORT_ENVIRONMENT=$$(abspath $(LIBERTY_CHECK))/environment_$(2).tsv \
 		PORT_TIMING_OUT=$$(abspath $(call PORT_TIMING,$(1),$(2))) \

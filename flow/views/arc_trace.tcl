@@ -5,11 +5,7 @@ set views $::env(VIEW_DIR)
 set port_name $::env(TRACE_PORT)
 set clock_name $::env(TRACE_CLOCK)
 
-set libraries [dict create SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES]
-foreach library [concat $::env([dict get $libraries $corner]) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $library
-}
-read_db $::env(RESULTS_DIR)/6_final.odb
+source [file join [file dirname [info script]] corner_libraries.tcl]
 read_spef $views/pdec_$corner.spef
 
 set ::clock_tree_built 1

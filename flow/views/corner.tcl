@@ -4,15 +4,7 @@ set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set views $::env(VIEW_DIR)
 
-# Libraries of this corner alone
-# A session with several corners loaded gives the fast view the slow
-# clock-to-output, so every corner is written from a session of its own.
-# The SRAMs have a typical view only, derated by the constraints.
-set libraries [dict create SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES]
-foreach library [concat $::env([dict get $libraries $corner]) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $library
-}
-read_db $::env(RESULTS_DIR)/6_final.odb
+source [file join [file dirname [info script]] corner_libraries.tcl]
 
 # Extraction, once a corner in the functional session
 # The derived rules hold a single model, which sign-off also reads at every

@@ -112,6 +112,12 @@ traced to the model writer (runs/liberty_arc.rst, tools/log_excerpts.rst)
 and has no fix in the layout.
 
 
+After the tag, da9e304 moves the library loading of the view and check
+scripts into one file. ``make -j 3 views liberty-check`` on the close-3
+layout then gave the six models, the abstract, the port tables and the
+check's report byte-identical to close-3's.
+
+
 Release 1.0: close-1
 --------------------
 

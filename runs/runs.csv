@@ -25,7 +25,7 @@ hold-3,9a93ecb (settings of runs/hold_growth.rst),global route,8,129.8,0.0,7.6,,
 hold-4,9a93ecb (settings of runs/hold_growth.rst),global route,8,77.5,0.0,7.6,,,,57102,hold-1 with hold repaired at global route only; 7274 hold buffers
 hold-5,9a93ecb (settings of runs/hold_growth.rst),global route,8,94.0,0.0,1.1,,,,54481,hold-1 with hold repaired after the tree only (15 ps); 4653 hold buffers
 hold-6,9a93ecb (settings of runs/hold_growth.rst),global route,8,97.0,0.0,2.9,,,,54285,hold-5 with SRAM clocks four levels up; 4459 hold buffers
-hold-7,9a93ecb (settings of runs/hold_growth.rst),final,8,108.0,0.0,1.1,,,,53964,hold-5 with SRAM clocks three levels up; 4401 hold buffers; sign-off slack: setup +131.3 ps, hold -1.6 ps (one scan input)
+hold-7,9a93ecb (settings of runs/hold_growth.rst),final,8,108.0,0.0,1.1,,,,53964,hold-5 with SRAM clocks three levels up; 4401 hold buffers; sign-off slack: setup +131.3 ps; hold -1.6 ps (one scan input)
 hold-8,9a93ecb (settings of runs/hold_growth.rst),global route,8,111.4,0.0,1.1,,,,53495,hold-7 with a 12 ps margin; 3931 hold buffers
 hold-9,9a93ecb (settings of runs/hold_growth.rst),detailed route,8,,,,,,,,hold-8 with the router's own routed-block repair: 878 cells round a stuck end; not adopted
 hold-10,5790cc5 flow on 9a93ecb RTL,final,8,111.4,0.0,1.1,,,,53496,hold-8 with flow/hold_eco.tcl (one delay cell); sign-off slack: setup +136.0 ps hold +2.8 ps
@@ -36,7 +36,7 @@ hold-13,eb5c860 (settings of runs/hold_growth.rst),global route,8,89.9,0.0,-5.0,
 hold-14,27faad9 flow on a265552 RTL,global route,8,104.2,0.0,-1.6,,,,53812,the committed flow on the intake netlist; 4272 hold buffers
 hold-15,a265552 (settings of runs/hold_growth.rst),global route,8,99.3,0.0,0.6,,,,53747,hold-14 with a 10 ps hold margin; 4205 hold buffers; not adopted
 hold-16,a265552 (settings of runs/hold_growth.rst),global route,8,96.1,0.0,0.1,,,,53774,hold-14 with a 10 ps margin and a 120 ps SRAM lead; 4205 hold buffers; not adopted
-close-0,43baeb8,final,8,,,-0.3,,,,53768,make signoff on a clean clone; stopped after the sign-off timing: hold -0.32 ps at FF on scan_in[9] to u_regport.rdata_q[13]/SI, which the 3 ps hold ECO had read at 3.3 ps; ECO margin raised to 6 ps (b7113ee)
+close-0,43baeb8,final,8,,,-0.3,,,,53768,make signoff on a clean clone; stopped after the sign-off timing: hold -0.32 ps at FF on scan_in[9] to u_regport.rdata_q[13]/SI; which the 3 ps hold ECO had read at 3.3 ps; ECO margin raised to 6 ps (b7113ee)
 close-1,267c0a2,final,8,142.3,0.0,5.4,96,0,19446.7,53772,make signoff on a clean clone with an empty build: SIGNOFF PASS (28 checks); project scripts all pass but liberty-check (fab_rd_valid setup 6.21 ps at SS); IR 1.28%; power 52.17 mW; 3805 hold cells
 ci-release,dedda92,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME on 15 cores: exit 0 in 14 min 49 s; bench 17 of 17; coverage and mutants pass (mutants 592 s); lanes pass; equivalence and layout check pass; early PARTIAL (4 passed)
 place-intra,2b5a019,placement,8,131.1,0.0,-254.6,,,18995,49001,intra word taken with its header on the edge the first slot begins; context index widths; slices that go back dropped; make bench on fb7e753: workload 32.00 and latency 7; intra starts 80 on time; slices back 11 dropped; coverage 99.4/97.9; mutants 27 of 30 and 20 of 20; lanes pass; equivalence EQUIVALENT; forwarding loop +282.6 and +449.1 ps (1.0 RTL in the same flow +243.2 and +420.5 ps; 48965 cells)
@@ -49,4 +49,4 @@ pb-1,0ea9cdc with flow/port_buffers.tcl,final,8,101.5,,1.4,,0,,52957,port buffer
 pre-close,a7d5aba,final,8,137.1,0.0,5.1,,0,,53156,the release RTL and flow; sign-off slack and electrical pass; LVS pass; Liberty check passes the functional models (1.37 ps) and misses the shift models' rp_req and rp_write setup (+7.67 ps slow); harness passes at R0 and MY; scan and reset simulations pass
 close-2,735b663,final,8,,,,,0,,53156,make signoff on a clean clone; stopped after the sign-off command failed parasitics (28 nets of flow/port_adders.tcl named like their driving gates had no parasitics); project scripts all passed but liberty-check (shift models' rp_req and rp_write setup up to 7.67 ps slow)
 close-3,bc8261f,final,8,137.1,0.0,5.1,122,0,19393.7,53156,make signoff on a clean clone with an empty build: SIGNOFF PASS (28 checks); project scripts all pass but liberty-check (shift models' rp_req and rp_write setup up to 7.67 ps slow); IR 1.23%; power 51.80 mW; 3359 hold cells; harness passes at R0 and MY
-ci-11,836100d,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME while close-3's sign-off and release runs loaded the machine: exit 0 in 47 min 2 s; bench 17 of 17; mutants 27 of 30 and 20 of 20 (1191 s); coverage (1460 s); lanes pass; layout, equivalence and early pass
+ci-11,836100d,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME while close-3's sign-off and release runs loaded the machine: exit 0 in 47 min 2 s; bench 17 of 17; mutants 27 of 30 and 20 of 20 (1191 s); coverage (1460 s); lanes pass; layout; equivalence and early pass

@@ -10,6 +10,16 @@ export FLOW_HOME
 
 include tools/tools.mk
 
+# Speed grade: the functional core clock period in ps. It reaches the
+# constraints (constraints/pdec.sdc reads it from the environment), synthesis
+# and the layout, the views and the Liberty check, the chip harness, the bench
+# lanes and the sign-off configuration, whose design file make writes for the
+# grade (scripts/grade_design.py) and whose modes hand the period to the
+# constraints. The default is the grade that last reached SIGNOFF PASS;
+# make CLK_PERIOD_PS=1250 builds the 800 MHz grade.
+CLK_PERIOD_PS ?= 1250
+export CLK_PERIOD_PS
+
 TOP := pdec
 BUILD ?= build
 BUILD_DIR := $(abspath $(BUILD))
@@ -17,6 +27,11 @@ PLATFORM_DIR := $(BUILD_DIR)/platform/asap7_7m
 KEYS := $(BUILD)/keys
 FLOW := $(BUILD)/flow
 RESULTS := $(FLOW)/results/asap7/$(TOP)/base
+
+# The sign-off configuration at the grade: its design file, and both
+# variables on each run's command line
+GRADE_DESIGN := $(BUILD)/grade/design.json
+SIGNOFF_GRADE = -D clk_period_ps=$(CLK_PERIOD_PS) -D design=$(GRADE_DESIGN)
 
 RTL_FILES ?= rtl/pdec_pkg.sv $(filter-out rtl/pdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDES ?= $(wildcard rtl/*.svh)
@@ -55,12 +70,12 @@ $(KEYS)/platform.key: FORCE
 	$(call key,flow/derive_platform.tcl $(KIT_FILES),$(PLATFORM_DIR))
 
 $(KEYS)/synth.key: $(KEYS)/platform.key FORCE
-	$(call key,$< tools/synth.tcl tools/tools.mk flow/cells_by_instance.awk constraints/pdec.sdc $(RTL_FILES) $(RTL_INCLUDES),$(TOOL_VERSIONS) $(RTL_FILES))
+	$(call key,$< tools/synth.tcl tools/tools.mk flow/cells_by_instance.awk constraints/pdec.sdc $(RTL_FILES) $(RTL_INCLUDES),$(TOOL_VERSIONS) $(RTL_FILES) CLK_PERIOD_PS=$(CLK_PERIOD_PS))
 
 # The layout follows the netlist itself, so an edit that leaves the netlist
 # as it was does not start it again.
 $(KEYS)/floorplan.key: $(BUILD)/synth/done FORCE
-	$(call key,$(KEYS)/platform.key $(BUILD)/synth/$(TOP).v $(SDC_FILES) $(FLOORPLAN_MK) $(LAYOUT_SCRIPTS) tools/tools.mk,$(LAYOUT_SCRIPTS))
+	$(call key,$(KEYS)/platform.key $(BUILD)/synth/$(TOP).v $(SDC_FILES) $(FLOORPLAN_MK) $(LAYOUT_SCRIPTS) tools/tools.mk,$(LAYOUT_SCRIPTS) CLK_PERIOD_PS=$(CLK_PERIOD_PS))
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
 	$(call key,$<,)
@@ -83,6 +98,10 @@ platform: $(BUILD)/platform/done
 $(BUILD)/platform/done: $(KEYS)/platform.key
 	tclsh flow/derive_platform.tcl $(KIT) $(PLATFORM_DIR)
 	cp $< $@
+
+# The grade's design file, rewritten only when its content changes
+$(GRADE_DESIGN): design.json scripts/grade_design.py FORCE
+	python3 scripts/grade_design.py design.json $(CLK_PERIOD_PS) $@
 
 # Synthesis
 synth: $(BUILD)/synth/done
@@ -161,12 +180,12 @@ $(BUILD)/equivalence/done: $(KEYS)/equivalence.key | $(FLOW)/place.done
 	cp $< $@
 
 # Sign-off runs
-early: $(FLOW)/place.done
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(FLOW)/3_place.def --out $(BUILD)/signoff/early
+early: $(FLOW)/place.done $(GRADE_DESIGN)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(NUM_CORES) --early $(FLOW)/3_place.def --out $(BUILD)/signoff/early
 
 # Sign-off reads the derived platform's extraction rules for its corners.
-bench: $(BUILD)/platform/done
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+bench: $(BUILD)/platform/done $(GRADE_DESIGN)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Floorplan and scan targets of the placed design
 LAYOUT_CHECK ?= scripts/check_layout.tcl
@@ -212,14 +231,14 @@ ci-lanes-coverage: lanes .WAIT ci-coverage
 ci-layout: $(BUILD)/platform/done
 	time $(MAKE) --no-print-directory -j 1 place equivalence layout-check early
 
-ci-bench: $(BUILD)/platform/done
-	signoff run signoff/$(TOP).toml -j $(CI_CHECK_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci/bench
+ci-bench: $(BUILD)/platform/done $(GRADE_DESIGN)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(CI_CHECK_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci/bench
 
-ci-coverage: $(BUILD)/platform/done
-	signoff run signoff/$(TOP).toml -j $(CI_CHECK_CORES) --only coverage --out $(BUILD)/signoff/ci/coverage
+ci-coverage: $(BUILD)/platform/done $(GRADE_DESIGN)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(CI_CHECK_CORES) --only coverage --out $(BUILD)/signoff/ci/coverage
 
-ci-mutants: $(BUILD)/platform/done
-	signoff run signoff/$(TOP).toml -j $(CI_MUTANT_CORES) --only mutants --out $(BUILD)/signoff/ci/mutants
+ci-mutants: $(BUILD)/platform/done $(GRADE_DESIGN)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(CI_MUTANT_CORES) --only mutants --out $(BUILD)/signoff/ci/mutants
 
 # Feed points of the sign-off configuration, which must match the layout
 power-sources: $(FLOW)/final.done
@@ -245,12 +264,12 @@ SIGNOFF_SCRIPTS := power-sources congestion-report views track-report liberty-ch
 	track-report-broken liberty-check-broken platform-check-broken scan-sim-broken reset-sim-broken \
 	harness-broken
 
-signoff: $(FLOW)/final.done
+signoff: $(FLOW)/final.done $(GRADE_DESIGN)
 	rm -f $(BUILD)/signoff_scripts.failed
 	for target in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory -j $(SIGNOFF_SCRIPT_JOBS) $$target || echo $$target >> $(BUILD)/signoff_scripts.failed; \
 	done
-	status=0; signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full || status=$$?; \
+	status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full || status=$$?; \
 	if test -s $(BUILD)/signoff_scripts.failed; then echo "project scripts failed: $$(cat $(BUILD)/signoff_scripts.failed)"; exit 1; fi; \
 	exit $$status
 

@@ -8,10 +8,22 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode flow
 }
 
+# The speed grade: the functional core clock period in ps, from the
+# environment (the make variable CLK_PERIOD_PS, or the sign-off
+# configuration's mode variables). The crossing and reset bounds below
+# follow it in every mode.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "pdec.sdc: CLK_PERIOD_PS (the core clock period in ps) is not set"
+}
+set core_period $::env(CLK_PERIOD_PS)
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "pdec.sdc: CLK_PERIOD_PS must be a period in ps, not '$core_period'"
+}
+
 switch $mode {
     func -
     flow {
-        set clk_period 1250.0
+        set clk_period $core_period
         set fab_clk_period 1666.67
         set rp_clk_period 10000.0
     }
@@ -113,8 +125,8 @@ set_output_delay {*}$register_port -min 0 $register_outputs
 # hold their words until the pointer has crossed. Each way is bounded to one
 # core period, so that pointer bits arrive within a cycle of each other, and
 # hold has no meaning between asynchronous clocks.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
 
@@ -123,8 +135,8 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
 # synchronizer, and read data returns under a synchronized acknowledge, with
 # the fields held while the other side looks. One core period bounds each
 # way well inside the two synchronizer stages, and hold is dropped as above.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
 set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
 
@@ -136,7 +148,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
 # no reset pin reaches another domain's port. A reset is bounded to one
 # period of its own domain, so that those outputs fall within the cycle of
 # the pin, and removal and hold are dropped because release is synchronized.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 1666.67 -ignore_clock_latency -from [get_ports fab_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rp_rst_n]
 set_false_path -hold -from [get_ports {rst_n fab_rst_n rp_rst_n}]

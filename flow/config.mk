@@ -50,8 +50,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 12
 # clk paths take the delay cells only where this much setup slack stays
-# (flow/hold_repair.tcl), since a delay cell costs 50 to 100 ps at SS.
-export CORE_DELAY_SETUP_MARGIN = 100
+# (flow/hold_repair.tcl), since a delay cell costs 50 to 100 ps at SS: 8% of
+# the core period (CLK_PERIOD_PS), 100 ps at 1250 ps.
+ifeq ($(strip $(CLK_PERIOD_PS)),)
+$(error CLK_PERIOD_PS, the core clock period in ps, is not set)
+endif
+export CORE_DELAY_SETUP_MARGIN = $(shell echo $$(( $(CLK_PERIOD_PS) * 8 / 100 )))
 
 # Clock tree
 # Port budgets count from the mean arrival at the registers, which exists

@@ -9,7 +9,7 @@
 #   shift: scan inputs, with the delay cells and SHIFT_HOLD_SLACK_MARGIN
 # The delay cells (HBnxp67, about 35 ps each at the fast corner, some three
 # buffers' worth) are barred by the platform with every other xp cell. They
-# cost setup at the slow corner, so clk paths at 1.25 ns take them only
+# cost setup at the slow corner, so clk paths at the core period take them only
 # where setup has room.
 # The slow class has 300 ps (rp_clk) and 50 ps (fab_clk) of hold uncertainty
 # and the SRAMs ask 50 ps of hold, while rp_clk paths have 10 ns for setup

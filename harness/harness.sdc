@@ -5,9 +5,13 @@
 set mode $::env(HARNESS_MODE)
 set corner $::env(HARNESS_CORNER)
 
+# The core clock period is the speed grade's (CLK_PERIOD_PS, in ps).
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "harness.sdc: CLK_PERIOD_PS (the core clock period in ps) is not set"
+}
 switch $mode {
     func {
-        set periods {clk 1250.0 fab_clk 1666.67 rp_clk 10000.0}
+        set periods [list clk $::env(CLK_PERIOD_PS) fab_clk 1666.67 rp_clk 10000.0]
     }
     shift {
         set periods {clk 10000.0 fab_clk 10000.0 rp_clk 10000.0}

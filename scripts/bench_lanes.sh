@@ -16,6 +16,11 @@ MODEL
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# The bench runs at the speed grade's core period (CLK_PERIOD_PS, in ps).
+if [ -z "${CLK_PERIOD_PS:-}" ]; then
+  echo "bench_lanes.sh: CLK_PERIOD_PS (the core clock period in ps) is not set"; exit 1
+fi
+period_ns=$(python3 -c "import sys; print(round(float(sys.argv[1]) / 1000, 6))" "$CLK_PERIOD_PS")
 status=0
 for lanes in 2 4; do
   build="$out/bs$lanes"
@@ -25,7 +30,7 @@ for lanes in 2 4; do
     > "$build.log" 2>&1 || { tail -20 "$build.log"; exit 1; }
   for test in context backpressure; do
     log="$out/bs${lanes}_$test.log"
-    timeout 120 "$build/pdec_tb" +test=$test +seed=1 +period_ns=1.25 > "$log" 2>&1 || true
+    timeout 120 "$build/pdec_tb" +test=$test +seed=1 +period_ns=$period_ns > "$log" 2>&1 || true
     last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
     if [ "$last" = "BENCH PASS" ]; then
       echo "PASS  BS_LANES=$lanes $test"

@@ -1,4 +1,12 @@
 include = ["signoff/pdec.limits.toml", "signoff/pdec_power.toml"]
+design = "$design"
+
+# The speed grade. make passes both: the core clock period in ps, which the
+# modes hand to the constraints, and the design file whose clk period_ns and
+# target_ns follow it (written by scripts/grade_design.py). The defaults are
+# the committed design file's grade.
+[vars]
+clk_period_ps = "1250"
 design = "design.json"
 
 [files]
@@ -28,10 +36,12 @@ rcx = "build/platform/asap7_7m/rcx_patterns.rules"
 [[mode]]
 name = "func"
 sdc = ["constraints/pdec.sdc", "constraints/pdec_scan.sdc"]
+vars = { CLK_PERIOD_PS = "$clk_period_ps" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pdec.sdc", "constraints/pdec_scan.sdc"]
+vars = { CLK_PERIOD_PS = "$clk_period_ps" }
 
 # macros
 [[macro]]
@@ -108,12 +118,14 @@ defines = ["PDEC_BS_LANES=4"]
 plusargs = ["+test=context +seed=1", "+test=backpressure +seed=1"]
 
 # Port budgets that the specification's limits leave open: the scan ports,
-# and the functional ports in shift mode, which keep their functional budgets.
+# at 40% of their clock's period in functional mode as constraints/pdec_scan.sdc
+# sets them, and the functional ports in shift mode, which keep their
+# functional budgets.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

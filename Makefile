@@ -49,7 +49,7 @@ LAYOUT_SCRIPT = $(call layout,$(LAYOUT_CONFIG),$(abspath $(FLOW)),$(LAYOUT_VARIA
 # Rules of the hand-off views, gate-level simulations and own reports
 include $(wildcard mk/*.mk)
 
-.PHONY: platform synth floorplan place cts route final equivalence early bench lanes layout-check picture routed-picture ci ci-layout-bench ci-lanes-coverage ci-layout ci-bench ci-coverage ci-mutants power-sources congestion-report signoff clean FORCE
+.PHONY: platform synth floorplan place classes cts route final equivalence early bench lanes layout-check picture routed-picture ci ci-layout-bench ci-lanes-coverage ci-layout ci-bench ci-coverage ci-mutants power-sources congestion-report signoff clean FORCE
 
 # Content keys
 # A stage runs again only when the content of its inputs changes. Each key
@@ -139,6 +139,7 @@ $(FLOW)/place.done: $(KEYS)/place.key | $(FLOW)/floorplan.done
 	done
 	$(call LAYOUT_SCRIPT,flow/check_placement.tcl,3_check_placement)
 	$(call LAYOUT_SCRIPT,flow/report_placed.tcl,3_report_placed,CHECK_SDC_FILES='$(addprefix $(CURDIR)/,$(SDC_FILES))')
+	$(call LAYOUT_SCRIPT,flow/report_classes.tcl,3_report_classes,REPORT_STAGE=3_place CHECK_SDC_FILES='$(addprefix $(CURDIR)/,$(SDC_FILES))')
 	cp $< $@
 
 # Clock trees, with the timing repair that waits for them
@@ -149,6 +150,11 @@ $(FLOW)/cts.done: $(KEYS)/cts.key | $(FLOW)/place.done
 	$(call LAYOUT_STEP,do-cts)
 	$(call LAYOUT_SCRIPT,flow/report_stage.tcl,4_report_cts,REPORT_STAGE=4_cts)
 	cp $< $@
+
+# Worst path of each timing class at a later stage: make classes CLASS_STAGE=5_1_grt
+CLASS_STAGE ?= 4_cts
+classes: $(FLOW)/cts.done
+	$(call LAYOUT_SCRIPT,flow/report_classes.tcl,$(CLASS_STAGE)_report_classes,REPORT_STAGE=$(CLASS_STAGE) CHECK_SDC_FILES='$(addprefix $(CURDIR)/,$(SDC_FILES))')
 
 # Global and detailed route
 route: $(FLOW)/route.done

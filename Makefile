@@ -265,9 +265,9 @@ SIGNOFF_CORES ?= 8
 # The views and the Liberty check time each mode and corner in a session of
 # its own, three of them side by side.
 SIGNOFF_SCRIPT_JOBS := 3
-SIGNOFF_SCRIPTS := power-sources congestion-report views track-report liberty-check platform-check \
+SIGNOFF_SCRIPTS := power-sources congestion-report views grade-check track-report liberty-check platform-check \
 	size-report scan-sim reset-sim harness \
-	track-report-broken liberty-check-broken platform-check-broken scan-sim-broken reset-sim-broken \
+	grade-check-broken track-report-broken liberty-check-broken platform-check-broken scan-sim-broken reset-sim-broken \
 	harness-broken
 
 signoff: $(FLOW)/final.done $(GRADE_DESIGN)

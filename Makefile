@@ -227,7 +227,7 @@ CI_JOBS := 3
 CI_CHECK_CORES := 4
 CI_MUTANT_CORES := 6
 
-ci:
+ci: grade-defaults grade-defaults-broken
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-layout-bench ci-lanes-coverage ci-mutants
 
 ci-layout-bench: ci-layout .WAIT ci-bench

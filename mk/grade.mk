@@ -31,3 +31,19 @@ other-grade-timing: $(FLOW)/final.done scripts/grade_design.py
 	python3 scripts/grade_design.py design.json $(OTHER_PERIOD_PS) $(OTHER_GRADE)/design.json
 	signoff run signoff/$(TOP).toml -D clk_period_ps=$(OTHER_PERIOD_PS) -D design=$(OTHER_GRADE)/design.json \
 		-j $(SIGNOFF_CORES) --only timing --out $(BUILD)/signoff/timing-$(OTHER_PERIOD_PS)
+
+# The committed defaults name one grade: the Makefile's CLK_PERIOD_PS, the
+# design file's clk clock and the sign-off configuration's clk_period_ps.
+# The broken run gives it a design file at 1,000 ps, a grade of neither.
+.PHONY: grade-defaults grade-defaults-broken
+
+grade-defaults:
+	python3 scripts/grade_defaults.py Makefile design.json signoff/$(TOP).toml
+
+grade-defaults-broken: scripts/grade_design.py
+	mkdir -p $(GRADE_CHECK)
+	python3 scripts/grade_design.py design.json 1000 $(GRADE_CHECK)/default_design.json
+	if python3 scripts/grade_defaults.py Makefile $(GRADE_CHECK)/default_design.json signoff/$(TOP).toml \
+		> $(GRADE_CHECK)/defaults.log; then echo "grade defaults passed a design file of another grade"; exit 1; fi
+	grep -q "FAIL  the committed grade defaults differ" $(GRADE_CHECK)/defaults.log
+	@echo "grade defaults check fails on a design file of another grade"

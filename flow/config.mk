@@ -69,9 +69,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # The SRAM clock pins leave the tree builder and join the register tree
 # after it (flow/pre_cts.tcl, flow/post_cts.tcl).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
-# An SRAM clock fed 100 ps (SS) ahead of its nearest leaf meets the SRAMs'
-# input hold and leaves the reads room for theirs (runs/hold_growth.rst).
-export SRAM_CLOCK_LEAD = 100
+# An SRAM clock fed 120 ps (SS) ahead of its nearest leaf meets the SRAMs'
+# input hold and leaves the reads room for theirs (runs/hold_growth.rst). At
+# 900 MHz a 100 ps lead left 251 delay cells on SRAM inputs and 120 ps left 7
+# (runs/speed_grade.rst).
+export SRAM_CLOCK_LEAD = 120
 # Paths that end on a scan input aim for 5 ps of hold only
 # (flow/hold_repair.tcl), since the full margin put a buffer on nearly every
 # chain link.

@@ -10,7 +10,8 @@ ahead of their slots) by a reader of the requirements and the changed plan
 and interface sections alone. DR-28 to DR-30 came from a review of the
 release 1.1 intake change (intra word taken with its header, slices that go
 back, bounded context writes) by a reader of the requirements, the changed
-interface and plan sections and the RTL diff alone. The table
+interface and plan sections and the RTL diff alone. SG-1 to SG-5 came from a
+review of the plan for the 900 MHz grade. The table
 gives its severity, the fix now in doc/plan.rst and doc/interface.rst, and the
 test or run that covers it. Bench runs are named as in tb/README.rst.
 
@@ -365,3 +366,53 @@ test or run that covers it. Bench runs are named as in tb/README.rst.
        and Slices that go back.
      - Bench run direct, syntax words step: STATUS read after each of 19
        dropped words of every kind named, syntax alone each time.
+   * - SG-1
+     - Five max delays in constraints/pdec.sdc bound the clk crossings and
+       rst_n by one core period, written as 1250 ps. At 1,111 ps a Gray
+       pointer bit into clk could arrive over two capture edges and still
+       pass, since nothing else bounds it.
+     - high
+     - The five bounds follow CLK_PERIOD_PS in both modes, and
+       doc/integration.rst and the chip harness's clk with them.
+     - The sign-off command's crossings and exceptions checks at 900 MHz, and
+       make grade-check, which reads the max delays back from both modes'
+       written SDC (grade-check-broken fails on an rst_n bound left at
+       1,250 ps).
+   * - SG-2
+     - design.json gave clk period_ns and target_ns as 1.25, so the bench and
+       the power workload would run at 800 MHz against a 1,111 ps SDC, and
+       nothing would hold the sign-off to the grade, since the limits' 1.25 ns
+       is a ceiling.
+     - high
+     - make writes the grade's design file (scripts/grade_design.py) and
+       passes it to every sign-off run, and scripts/bench_lanes.sh runs at
+       the grade's period.
+     - The sign-off command's sdc check at 900 MHz (target/clk: 1.111 ns
+       against the design's target_ns), and make grade-check on the design
+       file.
+   * - SG-3
+     - The plan for the grade aimed at the forwarding loop as if its halves
+       shared a two-cycle window. Each half is one cycle and loses the whole
+       138.9 ps, and the worst placed endpoint is elsewhere, in the strength
+       lanes.
+     - medium
+     - No two-cycle exception. Each class is listed by its own placed slack
+       before any RTL work.
+     - The placed class table in runs/speed_grade.rst (make place, log
+       3_report_classes.log).
+   * - SG-4
+     - pdec_scan.sdc sets the scan ports at 40% of the clk period (444 ps at
+       1,111 ps), while signoff/pdec.toml asked at least 0.5 ns in func mode.
+     - medium
+     - signoff/pdec.toml gives the scan ports 40% of their clock's period in
+       func mode (input_pct, output_pct).
+     - The sign-off command's sdc check at 900 MHz (input_delay/func,
+       output_delay/func).
+   * - SG-5
+     - The limits' pending list of a single row ``*`` was read as covering
+       only keys without a colon, so that a miss at the grade could not be
+       listed.
+     - not upheld
+     - None.
+     - signoff lock with a row pdec:slack:setup/func/SS added to
+       signoff/pending: LOCK PASS, 0 pending rows not on the locked list.

@@ -50,3 +50,7 @@ pre-close,a7d5aba,final,8,137.1,0.0,5.1,,0,,53156,the release RTL and flow; sign
 close-2,735b663,final,8,,,,,0,,53156,make signoff on a clean clone; stopped after the sign-off command failed parasitics (28 nets of flow/port_adders.tcl named like their driving gates had no parasitics); project scripts all passed but liberty-check (shift models' rp_req and rp_write setup up to 7.67 ps slow)
 close-3,bc8261f,final,8,137.1,0.0,5.1,122,0,19393.7,53156,make signoff on a clean clone with an empty build: SIGNOFF PASS (28 checks); project scripts all pass but liberty-check (shift models' rp_req and rp_write setup up to 7.67 ps slow); IR 1.23%; power 51.80 mW; 3359 hold cells; harness passes at R0 and MY
 ci-11,836100d,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME while close-3's sign-off and release runs loaded the machine: exit 0 in 47 min 2 s; bench 17 of 17; mutants 27 of 30 and 20 of 20 (1191 s); coverage (1460 s); lanes pass; layout; equivalence and early pass
+grade-800,aab6a5d,placement,8,122.9,0.0,-254.7,,,,48942,placed at CLK_PERIOD_PS=1250 for the class table of runs/speed_grade.rst; worst endpoint syn_ready
+grade-900-0,aab6a5d,placement,8,12.5,0.0,-258.7,,,,49062,first placement at 900 MHz (1111 ps); every class positive; worst in the strength lanes' far compare; SLVT 4.4%
+grade-900-1,aab6a5d,final,8,75.9,0.0,4.2,116,0,,53971,first route at 900 MHz; sign-off timing alone (--only timing) passes: setup +75.9 ps (func SS); hold +4.2 ps (FF); 3643 hold cells; 71 cells over the size report's bar
+grade-900-2,daf04bd,final,8,77.4,0.0,5.3,140,0,,53711,SRAM clock lead 120 ps; sign-off timing alone passes: setup +77.4 ps; hold +5.3 ps; 3411 hold cells; functional models within 1.41 ps; shift models' rp_req hold up to 12.57 ps over; harness passes at R0 and MY

@@ -1,0 +1,91 @@
+900 MHz speed grade
+===================
+
+The block was taken from the requirements' 800 MHz (1,250 ps) to a 900 MHz
+core clock (1,111 ps) with the RTL, the bench and the reference model
+unchanged. The make variable CLK_PERIOD_PS sets the period for the
+constraints, synthesis and layout, the views, the harness and the sign-off
+runs (README, Speed grade). Every clk path loses 138.9 ps. fab_clk, rp_clk,
+scan shift, the port budgets in ps, the outline and the margins stay as they
+were.
+
+Placement by class
+------------------
+
+Both placements below come from the same flow and RTL (aab6a5d), one at
+CLK_PERIOD_PS=1250 and one at 1111, so synthesis and the placement's timing
+repair each worked to their own period. Figures are setup slack at SS in
+functional mode, with placement parasitics, ideal clocks, the 5% derates, the
+clocks' uncertainty, scan flops and clock gates in (make place, the log
+3_report_classes.log of flow/report_classes.tcl).
+
+================================================  ===========  ===========
+Class (worst path)                                800 MHz      900 MHz
+================================================  ===========  ===========
+forwarding loop, P2 half (lane P1 to context)     +252.1 ps    +206.9 ps
+forwarding loop, P1 half (context to lane P1)     +491.0 ps    +398.4 ps
+top-line SRAM read into the lanes                 +840.3 ps    +710.4 ps
+column SRAM read                                  +855.5 ps    +719.3 ps
+SRAM inputs                                       +565.8 ps    +468.6 ps
+port inputs (ipm_ready)                           +180.0 ps    +68.0 ps
+port outputs (syn_ready)                          +122.9 ps    +49.3 ps
+other clk paths (strength lanes' far compare)     +132.4 ps    +12.5 ps
+fab_clk (fab_wr_ready into the write FIFO)        +321.3 ps    +328.4 ps
+rp_clk (rp_req into the request queue)            +4,339.7 ps  +4,327.1 ps
+clk to fab_clk, max delay one core period         +930.3 ps    +766.7 ps
+fab_clk to clk, the same                          +632.8 ps    +565.5 ps
+clk to rp_clk, the same                           +1,115.0 ps  +979.6 ps
+rp_clk to clk, the same                           +328.6 ps    +260.2 ps
+rst_n, the same                                   +1,033.0 ps  +894.5 ps
+placed standard cells                             48,942       49,062
+SLVT share                                        1.9%         4.4%
+================================================  ===========  ===========
+
+No class was short at placement, so the RTL and the floorplan stayed as they
+are. The worst placed path at 900 MHz is in the strength lanes: a 14-bit
+compare of a vector difference against 4, mapped as a ripple of full-adder
+carries (14 FAx1 stages, about 40 ps each at SS), at +12.5 ps. Placement's
+repair met the new period with 120 more cells and 1,221 more SLVT cells than
+at 800 MHz. The loop halves are one cycle each and lost about 46 and 93 ps,
+less than the 138.9 ps of the period, because repair at 1,111 ps sized them
+up. The top-line read, 320 bits from the row of ten macros along the north
+edge into both lanes (doc/pdec_placed.png), keeps over 700 ps. The ports
+lost most, since their budgets are fixed in ps and only the inside of the
+cycle shrank.The crossings' bounds follow the core period, so they lost up to 139 ps as
+well, and keep over 260 ps.
+
+The last global route's total congestion was 116 at 900 MHz (140 with the
+SRAM clock lead below) against 150 at 800 MHz in the same flow, with no gcell
+edge short of tracks.
+
+Hold and the cell count
+-----------------------
+
+The first route at 900 MHz ended with 53,971 standard cells, 71 over the size
+report's bar of 53,900. Against the 800 MHz layout of the same flow (53,156),
+hold cells rose by 284, clock buffers by 76 and placed cells by 120, and the
+repair after the clock tree, which had removed 326 buffers at 800 MHz with
+130 ps of slack in hand, removed none. The hold cells by the class of their
+ends (flow/report_stage.tcl at global route) show where the growth was:
+
+==================================  ===========  ===========  ===========
+Hold cells at global route          800 MHz,     900 MHz,     900 MHz,
+                                    lead 100     lead 100     lead 120
+==================================  ===========  ===========  ===========
+SRAM inputs                         58           251          7
+clk registers                       743          863          881
+ports                               455          427          436
+scan inputs, shift                  1,021        1,030        1,053
+all hold cells                      3,352        3,632        3,403
+standard cells                      53,149       53,960       53,703
+==================================  ===========  ===========  ===========
+
+The SRAMs' clock pins are fed from the clk tree net that arrives
+SRAM_CLOCK_LEAD ahead of the nearest register leaf (flow/post_cts.tcl). The
+900 MHz tree put several SRAM feeds on the first net that met 100 ps, so the
+SRAM inputs' 50 ps of hold was met by delay cells. A lead of 120 ps moved
+the feeds to nets 114 to 172 ps ahead and emptied that class for 18 more
+cells on clk paths, since the earlier reads still met hold. A lead of 150 ps
+chose the same nets on this tree and gave the same layout. The lead is now
+120 ps (flow/config.mk). The delay-cell rule for clk paths moved with the
+period, to 8% of it (88 ps at 1,111 ps, 100 ps at 1,250 ps).

@@ -17,7 +17,7 @@ include tools/tools.mk
 # grade (scripts/grade_design.py) and whose modes hand the period to the
 # constraints. The default is the grade that last reached SIGNOFF PASS;
 # make CLK_PERIOD_PS=1250 builds the 800 MHz grade.
-CLK_PERIOD_PS ?= 1250
+CLK_PERIOD_PS ?= 1111
 export CLK_PERIOD_PS
 
 TOP := pdec

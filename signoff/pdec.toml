@@ -6,7 +6,7 @@ design = "$design"
 # target_ns follow it (written by scripts/grade_design.py). The defaults are
 # the committed design file's grade.
 [vars]
-clk_period_ps = "1250"
+clk_period_ps = "1111"
 design = "design.json"
 
 [files]

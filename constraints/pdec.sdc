@@ -60,6 +60,16 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports {scan_en scan_mode}]
 }
+# Scan flops' D pins in shift
+# With SE at 1 a scan flop (SDFH*) loads SI alone, since the kit's next state
+# of its QN, (!D * !SE) + (!D * !SI) + (SE * !SI), is then !SI. Its D pin
+# captures nothing while the chains shift, so both checks on D are disabled
+# in this mode. flow/views/corner.tcl stops if any scan flop's SE pin is not
+# held at 1. A false path to the D pins would not serve, because the timing
+# model writer leaves out exceptions with -to.
+if {$mode eq "shift"} {
+    set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+}
 # In the flow's own mode both are free, so that repair sees shift and
 # capture paths at once. They are timed from clk like any core input there,
 # which gives their buffer trees a core period to reach every register.

@@ -25,6 +25,24 @@ foreach sdc $::env(VIEW_SDC_FILES) {
   read_sdc $sdc
 }
 
+# Scan flops in shift
+# The shift constraints disable the checks on the scan flops' D pins, which
+# holds only while scan_en reaches every SE pin at 1.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+  set loose {}
+  foreach flop $scan_flops {
+    if {[sta::pin_sim_logic_value [get_pins -of_objects $flop -filter "name == SE"]] ne "1"} {
+      lappend loose [get_full_name $flop]
+    }
+  }
+  if {![llength $scan_flops] || [llength $loose]} {
+    puts stderr "shift mode: [llength $loose] of [llength $scan_flops] scan flops have SE not held at 1 ([lrange $loose 0 4])"
+    exit 1
+  }
+  puts "view_shift_${corner}_scan_flops_shifting [llength $scan_flops]"
+}
+
 puts [format "view_%s_%s_setup_slack_ps %.1f" $mode $corner [worst_slack -max]]
 puts [format "view_%s_%s_hold_slack_ps %.1f" $mode $corner [worst_slack -min]]
 

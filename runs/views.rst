@@ -300,3 +300,92 @@ buffer stands at its pin, so the pin wires of mv_ready, rp_req and rp_write
 are gone. The chip top adds nothing to those arcs any more. Run side by side
 (``make -j 3``), the views and the check took 10 min 28 s on the layout of
 run pb-1. The release layout's figures are in runs/release.rst.
+
+Shift models at the scan flops' D pins
+--------------------------------------
+
+The shift models stated the setup of rp_req and rp_write against rp_clk up
+to 7.67 ps (SS), 5.10 ps (TT) and 3.88 ps (FF) above the block's own shift
+timing. We reran the check on the close-3 layout, rebuilt in this build
+folder (its 6_final.def is byte for byte the one of close-3). Both worst
+paths end on the D pin of u_regport.queue_count_q[2], an SDFHx1. The kit
+gives that pin three setup arcs, two conditioned on !SE (with SI and with
+!SI) and one without a condition, whose tables are the larger of the other
+two. With scan_en at 1 the timer disables the two conditioned arcs
+(report_edges reads "Disabled by constant") and keeps the unconditioned one,
+19.27 ps at the path's slews. In functional mode it keeps all three, and
+the worst of them is the same 19.27 ps.
+
+The model writer uses the same arc. In a copy of the slow library we set the
+three setup tables of that D pin to constants of 100, 200 and 300 ps (the
+unconditioned arc, !SE * SI and !SE * !SI). The timer then gave the setup of
+a rising rp_req as 1064.67 ps and the model 1072.02 ps, so both took the
+100 ps arc and the 7.35 ps gap stayed. The gap lies in the data arrival that
+the model takes at that one D pin (7.35 ps from a rising rp_req, 7.46 ps
+from a falling one), and it follows scan_en at other flops of the register
+port. The setup of a rising rp_req at SS in the model, one session each:
+
+=================================================  ==========  ==========
+Session                                            Model, ps   Timer, ps
+=================================================  ==========  ==========
+shift constraints                                  991.29      983.94
+functional constraints                             983.95      983.94
+functional, scan_en at 1                           991.29
+functional, scan_mode at 1                         983.95
+functional, SE at 1 on the scan flops only         991.29
+functional, SE at 1 on the clock gates only        983.95
+functional, SE at 1 on the path's own three flops  983.95
+shift, queue_count_q[2]/D checks disabled          939.11      939.10
+=================================================  ==========  ==========
+
+We did not trace the model writer's extra arrival further, since the checks
+that carry it are not real in shift mode. With SE at 1 the next state of an
+SDFH's QN, (!D * !SE) + (!D * !SI) + (SE * !SI), reduces to !SI, so its D
+pin captures nothing while the chains shift. constraints/pdec.sdc now
+disables the CLK to D arcs of the SDFH cells in shift mode, setup and hold
+alike, and both the timer and the model writer follow a disabled arc.
+flow/views/corner.tcl stops before a shift model is written if any scan
+flop's SE pin is not held at 1. On this layout all 13,277 are, and with one
+SE pin set to 0 by an extra constraint file the session stopped with exit 1.
+
+Two other fixes were tried at SS and left. A false path to the D pins
+removed them from the timer (rp_req at 713.52 ps) but not from the model
+(991.29 ps), since the model writer leaves out exceptions with -to. Turning
+off the timer's unconditioned arcs where conditioned ones exist
+(sta_cond_default_arcs_enabled 0) in the view sessions left rp_req and
+rp_write with no setup arc at all in the shift model, the clock gates'
+enable checks gone with the D checks. Sign-off's timer keeps those arcs, so
+the views would no longer state sign-off's timing.
+
+``make -j 3 views liberty-check`` took 10 min 22 s and passed. The largest
+difference of any figure, model minus static timing:
+
+=======  ======  ========================  ========================
+Mode     Corner  Before, ps                After, ps
+=======  ======  ========================  ========================
+func     SS      -1.37                     -1.37
+func     TT      +0.99                     +0.99
+func     FF      +0.77                     +0.77
+shift    SS      +7.67 (rp_write setup)    -1.37
+shift    TT      +5.10 (rp_req setup)      +0.99
+shift    FF      +3.88 (rp_req setup)      +0.77
+=======  ======  ========================  ========================
+
+The shift models now hold 1,474 figures a point instead of 2,334. The
+setup and hold of fab_rd_data, fab_rd_last, rp_addr, rp_wdata and syn_data
+in shift mode ended only on scan flops' D pins, and both sides now state
+none. The setup of rp_req and rp_write moves to the enable pins of the
+register port's clock gates (rp_req 713.52 ps by static timing and
+713.53 ps in the model at SS). The worst shift setup slack of the view
+sessions at SS rose from 356.9 to 431.1 ps, and hold is unchanged.
+``make liberty-check-broken`` passed as before.
+
+``signoff run --only timing`` passed all eight checks, with the note
+"paths through the arcs disabled at constraints/pdec.sdc:71 are not timed".
+Its figures timed_endpoints (43,703), exceptions (15) and
+excepted_endpoints (4,250) differ from runs/signoff.csv (56,926, 14 and
+7,804), so a whole run's record check will see them move until they are
+recorded again.
+
+Not changed: the clock gates' enable checks in shift mode, which a held SE
+pin also makes moot, stay timed. Both sides agree on them within 0.04 ps.

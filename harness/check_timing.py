@@ -45,7 +45,7 @@ def read_table(path):
     return slacks
 
 
-def judge(plan, registers, clocks, slacks, say):
+def judge(plan, mode, registers, clocks, slacks, say):
     """Judge one mode and corner; returns whether it passes."""
     endpoints = {}
     for name in slacks:
@@ -67,10 +67,10 @@ def judge(plan, registers, clocks, slacks, say):
     for name, pin in sorted(endpoints.items()):
         setup, hold = slacks[name]
         setup -= plan.setup_margins.get(pin, 0.0) if name.startswith("u_pdec/") else 0.0
-        if plan.untimed_reason(pin):
+        if reason := plan.untimed_reason(pin, mode):
             listed += 1
             if setup != math.inf:
-                say(f"  {name}: timed, though the plan lists {pin} as {plan.untimed_reason(pin)}")
+                say(f"  {name}: timed, though the plan lists {pin} as {reason}")
             continue
         if setup == math.inf:
             faults.append(f"{name}: no setup check")
@@ -120,7 +120,7 @@ def main():
             if not path or ":" not in label:
                 raise Unreadable(f"--table {table} is not MODE:CORNER=FILE")
             say(f"[{label}]")
-            passed = judge(plan, registers, clocks, read_table(path), say)
+            passed = judge(plan, label.partition(":")[0], registers, clocks, read_table(path), say)
             say(f"harness_timing_{label.replace(':', '_')} {'PASS' if passed else 'FAIL'}")
             verdicts.append(passed)
     except Unreadable as error:

@@ -42,8 +42,10 @@ class Plan:
                 raise ValueError(edge)
             self.ports.append((re.compile(pattern), edge, clock))
         elif kind == "untimed":
-            _, pattern, reason = words
-            self.untimed.append((re.compile(pattern), reason))
+            _, pattern, reason, *modes = words
+            if len(modes) > 1:
+                raise ValueError(words)
+            self.untimed.append((re.compile(pattern), reason, modes[0] if modes else None))
         elif kind == "no_hold":
             self.no_hold.append(re.compile(words[1]))
         elif kind == "setup_margin":
@@ -65,9 +67,9 @@ class Plan:
                 return edge, clock
         return None
 
-    def untimed_reason(self, name):
-        for pattern, reason in self.untimed:
-            if pattern.fullmatch(name):
+    def untimed_reason(self, name, mode):
+        for pattern, reason, only in self.untimed:
+            if pattern.fullmatch(name) and only in (None, mode):
                 return reason
         return None
 

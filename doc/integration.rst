@@ -9,8 +9,8 @@ the block's shapes and timing but not the rules behind them, which are
 collected here. Ports, words and registers are described in
 doc/interface.rst.
 
-Figures below come from the release layout, the closing sign-off run close-3
-at bc8261f (runs/release.rst), unless another run is named. Exact pin positions
+Figures below come from the release layout at the 900 MHz grade, the closing
+sign-off run close-4 (runs/release.rst), unless another run is named. Exact pin positions
 are those of its pdec.lef.
 
 
@@ -90,13 +90,18 @@ the clock of its own domain (doc/interface.rst, Ports).
 Clock      Pin          Function    Shift      Uncertainty       Insertion, SS /
                                                 (setup, hold)     TT / FF, ps
 =========  ===========  ==========  =========  ================  ==================
-clk        north, M7    800 MHz     100 MHz    40 ps, 10 ps      177-265 / 134-200
-                                                                 / 110-163
-fab_clk    south, M7    600 MHz     100 MHz    50 ps, 50 ps      124-155 / 92-119
-                                                                 / 74-99
-rp_clk     north, M7    100 MHz     100 MHz    300 ps, 300 ps    88-107 / 67-79
-                                                                 / 55-64
+clk        north, M7    900 MHz     100 MHz    40 ps, 10 ps      141-273 / 107-204
+                                                                 / 88-168
+fab_clk    south, M7    600 MHz     100 MHz    50 ps, 50 ps      155-168 / 115-125
+                                                                 / 92-100
+rp_clk     north, M7    100 MHz     100 MHz    300 ps, 300 ps    89-110 / 68-82
+                                                                 / 55-66
 =========  ===========  ==========  =========  ================  ==================
+
+clk runs at the 900 MHz grade (1,111 ps), which the views are written for.
+The same layout also meets the requirements' 800 MHz (runs/speed_grade.rst),
+and the views of that grade are written by ``make views CLK_PERIOD_PS=1250``.
+Only clk's period differs between the two grades.
 
 The insertion is the shortest and longest clock path from the pin in each
 model (min_clock_tree_path and max_clock_tree_path, at an ideal edge). The
@@ -165,7 +170,7 @@ each reset in its own domain            u_core_reset, u_fab_reset, u_rp_reset
 ======================================  ============================================
 
 The constraints bound each way between two clocks to one core period
-(1,250 ps) with clock latency ignored, and drop hold between them.
+(1,111 ps at 900 MHz) with clock latency ignored, and drop hold between them.
 
 
 Port budgets
@@ -202,15 +207,15 @@ no helper. The environment is a BUFx4_ASAP7_75t_L driver on every input and
 =========  ========  ========  ========
 Clock      SS, ps    TT, ps    FF, ps
 =========  ========  ========  ========
-clk        236.4     177.1     142.9
-fab_clk    133.8     99.9      81.7
-rp_clk     98.8      74.1      60.1
+clk        243.9     180.8     144.9
+fab_clk    161.8     120.1     96.4
+rp_clk     100.5     75.6      61.4
 =========  ========  ========  ========
 
 These are the mean register arrivals from the clock pin at each corner, with
 extracted parasitics (``make liberty-check``). For example, at SS syn_data
-may settle at its pin up to 236.4 + 500 = 736.4 ps after a rising edge at the
-clk pin, and syn_ready is valid at its pin by 1,250 + 236.4 - 500 = 986.4 ps
+may settle at its pin up to 243.9 + 500 = 743.9 ps after a rising edge at the
+clk pin, and syn_ready is valid at its pin by 1,111 + 243.9 - 500 = 854.9 ps
 after the edge that launched it.
 
 The timing models carry the block's side of every budget as arcs. Their
@@ -243,13 +248,8 @@ and takes a slew that a long chip net reaches at SS. 80 ps is an index point
 of every slew axis in the models, and 20 fF stays inside every load axis,
 the shortest of which reaches 20.7 fF above its pin's capacitance. On the
 release layout every figure of the functional models agrees with the
-block's own timing within 2 ps at all three points (largest 1.37 ps, a
-clock-to-output at SS), and so does every figure of the shift models but
-one. Their setup of rp_req and rp_write is up to 7.67 ps (SS) above the
-block's own shift timing: the worst paths of both end on D pins of scan
-flops, and with scan_en held at 1 the model writer takes another setup arc
-of those pins than the block's timer and sign-off's do. It is on the slow
-side, and in shift mode those D pins capture nothing.
+block's own timing within 2 ps at all three points, in both modes (largest
+1.41 ps, a clock-to-output at SS).
 
 Two causes had kept models and block apart, and both are removed in the
 layout (runs/liberty_arc.rst). The kit's full and half adders time their sum
@@ -263,11 +263,15 @@ The shift models carry the same arcs as the functional models, against the
 100 MHz shift clocks: setup and hold of every scan_in bit and clock-to-output
 of every scan_out bit, which the check requires, and every functional port
 too. We keep the functional ports in them, because sign-off times those ports
-in shift mode against their functional budgets (signoff/pdec.toml). Static
-timing still checks the D pins of the scan flops with scan_en high, and the
-outputs are still driven from registers. The Liberty check holds each shift
-model to the block's own timing in shift mode, as it holds the functional
-models to functional mode.
+in shift mode against their functional budgets (signoff/pdec.toml). With
+scan_en high a scan flop loads SI alone, so shift mode disables the checks
+on the scan flops' D pins (constraints/pdec.sdc). Inputs whose every path
+ends on such a pin (fab_rd_data, fab_rd_last, rp_addr, rp_wdata, syn_data)
+then have no setup or hold arc in the shift models, and rp_req and rp_write
+are checked at the register port's clock-gate enables. The outputs are
+still driven from registers. The Liberty check holds each shift model to the
+block's own timing in shift mode, as it holds the functional models to
+functional mode.
 
 
 Supply straps
@@ -297,8 +301,8 @@ M6 straps (0.288 um, pitch 2.7 um), as in flow/pdn.tcl.
 
 The limit is 3% of 0.70 V, 21 mV, per rail from the chip's bumps to any cell.
 The block's own static drop with the supply fed only at the strap ends is
-1.23% (8.64 mV on VSS, close-3 at bc8261f, runs/release.rst), at the workload's
-power plus 1.5 mW for each SRAM. That leaves the chip grid 12.36 mV (1.77%)
+1.39% (9.73 mV on VSS, close-4, runs/release.rst), at the workload's power at
+900 MHz plus 1.5 mW for each SRAM. That leaves the chip grid 11.27 mV (1.61%)
 per rail up to the strap ends.
 
 
@@ -353,7 +357,7 @@ The harness registers take their clock at the block's mean register arrival
 (Port budgets), while the block's clock pins take the edge through the
 harness wire, and the models' arcs count from there. Note that an ideal clock
 at a block clock pin is moved early by the model's clock tree path instead
-(by 177 ps at SS for clk), so a chip that times with ideal clocks must run its
+(by 141 ps at SS for clk), so a chip that times with ideal clocks must run its
 own registers at 0 rather than at the mean, or it counts the tree twice.
 
 ==================================  ====================  ====================
@@ -364,8 +368,8 @@ pins off the chip's tracks          0                     0
 chip nets straight on their tracks  1,212 of 1,212        1,212 of 1,212
 straps reached at both ends         597 VDD, 597 VSS      597 VDD, 597 VSS
 router violations                   0                     0
-worst setup, func and shift at SS   +616.9, +7,952.3 ps   +616.1, +7,952.2 ps
-worst hold at SS and FF             +46.6, +13.1 ps       +46.4, +14.0 ps
+worst setup, func and shift at SS   +583.4, +8,598.9 ps   +583.5, +8,598.6 ps
+worst hold at SS and FF             +42.0, +10.1 ps       +41.8, +9.3 ps
 ==================================  ====================  ====================
 
 The harness found one fault of the views, now mended. With the north and
@@ -460,13 +464,10 @@ make harness-broken          each harness check on a damaged view, which must fa
 Open
 ----
 
-The release run (close-3 at bc8261f) passed the sign-off command with 28
-checks. Open for the integrator:
+The release run (close-4, runs/release.rst) passed the sign-off command.
+Open for the integrator:
 
-* The shift-mode models give the setup of rp_req and rp_write up to 7.67 ps
-  (SS) slower than the block's own shift timing (see Port budgets and
-  signoff/pending). Every other figure agrees within 2 ps.
-* Hold inside the block is met by 5.1 ps at FF. A chip's flat timing can
+* Hold inside the block is met by 5.3 ps at FF. A chip's flat timing can
   read hold inside a block a few picoseconds worse than the block alone, so
   the chip's own flat timing of the block's paths decides.
 * The SRAM views are typical only, so the SRAMs' timing at SS and FF, their

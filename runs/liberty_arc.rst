@@ -206,3 +206,9 @@ the slower one, and in shift mode those D pins capture nothing. Writing the
 shift models with scan_en at 0 would remove the difference, but the models
 would then no longer be shift-mode models, so that was not done. The row
 stands in signoff/pending.
+
+For release 1.2 this explanation was found wrong: both sides take the same
+unconditioned arc, and the model writer takes a later data arrival at that D
+pin instead. Shift mode now disables the scan flops' CLK to D checks, and the
+row left signoff/pending (runs/views.rst, Shift models at the scan flops' D
+pins).

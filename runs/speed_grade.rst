@@ -89,3 +89,41 @@ cells on clk paths, since the earlier reads still met hold. A lead of 150 ps
 chose the same nets on this tree and gave the same layout. The lead is now
 120 ps (flow/config.mk). The delay-cell rule for clk paths moved with the
 period, to 8% of it (88 ps at 1,111 ps, 100 ps at 1,250 ps).
+
+Routed, and timed at both grades
+--------------------------------
+
+The layout with the 120 ps lead (run grade-900-2, daf04bd, the same layout as
+the release's) was timed by the sign-off command's timing checks alone,
+``signoff run --only timing`` with the grade's design file and period, and
+then with the 800 MHz constraints on the same files (``make
+other-grade-timing OTHER_PERIOD_PS=1250``, build/signoff/timing-1250). Both
+passed all eight timing checks (corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions).
+
+==================  ===========  ===========  ===========  ===========
+Worst slack, ps     setup SS     setup TT     setup FF     hold FF
+==================  ===========  ===========  ===========  ===========
+900 MHz, func       +77.4        +190.2       +242.1       +5.3
+900 MHz, shift      +215.9       +330.7       +395.3       +5.3
+800 MHz, func       +209.9       +329.2       +381.1       +5.3
+800 MHz, shift      +354.9       +469.7       +534.3       +5.3
+==================  ===========  ===========  ===========  ===========
+
+The worst setup path at 900 MHz is a clock-gate enable in the co-located
+decompressor (u_col_dec.pointer[5] to u_col_dec.u_b_gate, +77.4 ps), then
+ipm_ready into u_out (+90.1 ps). At 800 MHz setup grows by 132.5 ps, less
+than the 138.9 ps of the period, because the port paths, whose budgets are
+in ps, come nearer the top. Hold does not depend on clk's period and is the
+same. The sdc check at 900 MHz reads "target/clk: 1.111 ns (at most 1.111)
+against the design's target_ns" (SG-2), and the scan ports' functional
+budget is 444.4 ps (SG-4).
+
+A whole sign-off run on this layout before the shift-mode change
+(build/signoff/full900, 66 min) passed 28 checks and failed only record,
+whose committed figures were still 800 MHz's (period_ns, power_mw,
+setup_slack_ns). Power at the workload, now run at 1.111 ns, was 55.95 mW and
+the static IR drop 1.39% (9.73 mV on VSS).
+
+Not done at this grade: no RTL change was needed, so no review of one; the
+placed loop halves were not traced further than the class table.

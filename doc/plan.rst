@@ -425,6 +425,12 @@ fab_clk    600 MHz     fabric halves of both FIFOs          50 ps, 50 ps
 rp_clk     100 MHz     register-port capture and handshake  300 ps, 300 ps
 =========  ==========  ===================================  ==================
 
+clk's 800 MHz is the requirements'. Release 1.2 closes the same block at a
+900 MHz grade (1,111 ps), set by the make variable CLK_PERIOD_PS, and its
+layout meets both (runs/speed_grade.rst). Every budget below is given at
+800 MHz. At 900 MHz each clk path has 138.9 ps less, and the port budgets
+stay in ps.
+
 The clocks are asynchronous to each other. In scan shift every clock runs at
 100 MHz with the same uncertainties. Each domain has its own active-low reset,
 asserted asynchronously at the pin and released by a reset synchronizer.

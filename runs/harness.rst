@@ -216,6 +216,31 @@ of fab_rd_valid, since the models agree with the block there. The worst
 setup in functional mode at SS is syn_valid's, and the worst hold at FF is
 the capture of fab_rd_ready.
 
+At 900 MHz
+----------
+
+The harness's clk follows CLK_PERIOD_PS (harness/harness.sdc). On the
+900 MHz layout (daf04bd with the shift-mode change of 9a4b313, the release
+layout), ``make harness`` passed at both orientations and
+``make harness-broken`` passed. With the scan flops' D-pin checks disabled
+in shift mode, 215 inputs that reach only such pins (syn_data[124:0],
+fab_rd_data, fab_rd_last, rp_addr and the defined rp_wdata bits) have no
+shift arcs, and the plan lists them as untimed in shift alone
+(harness/plan.txt). Before that entry the shift timing failed on exactly
+those 215 pins.
+
+========================================  ==================  ==================
+Check                                     R0                  MY
+========================================  ==================  ==================
+router DRC violations (drt::check_drc)    0                   0
+block pins reached from the planned edge  619 of 619          619 of 619
+chip nets straight on reserved tracks     1,212 of 1,212      1,212 of 1,212
+VDD, VSS straps reached at both ends      597, 597            597, 597
+worst setup, func SS / shift SS           +583.4 / +8,598.9   +583.5 / +8,598.6
+worst hold, SS / FF                       +42.0 / +10.1       +41.8 / +9.3
+endpoints listed untimed, func / shift    33 / 248            33 / 248
+========================================  ==================  ==================
+
 Not checked
 -----------
 

@@ -1,6 +1,87 @@
 Release runs
 ============
 
+Release 1.2: close-4
+--------------------
+
+The closing run of release 1.2, close-4, cloned main at 00ea80a into an
+empty folder beside the project, linked its build/ to an empty cache folder
+and ran ``make signoff`` once with an empty HOME, at the default grade
+(CLK_PERIOD_PS=1111, 900 MHz), with the tools on four threads, the views
+three sessions at a time and the sign-off command on eight. It took 79 min
+2 s and exited 0. Its 6_final.def is byte for byte that of the working run
+grade-900-2 (runs/speed_grade.rst).
+
+The sign-off command passed. From its log::
+
+    PASS  slack        42 of 42 items passed, 292 s
+    PASS  equiv        6 of 6 items passed, 1343 s
+    PASS  ir           2 of 2 items passed, 3731 s
+    PASS  drc          3 of 3 items passed, 3740 s
+    PASS  mutants      2 of 2 items passed, 3899 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_mb=32 bench_latency_cycles=7 synth_cells=45123 die_area_um2=36668 core_area_um2=35130 cell_area_um2=9349.7 wire_length_um=4.8168e+05 power_mw=55.946 period_ns=1.111 setup_slack_ns=0.077421 hold_slack_ns=0.005294 timed_endpoints=43703 exceptions=15 excepted_endpoints=4250 max_delays_ns=12.778
+    SIGNOFF PASS pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/pdec.toml -j 14 --release --out build/signoff/release``
+on the same build, with an empty HOME, then passed as well, in 36 min 36 s::
+
+    PASS  mutants      2 of 2 items passed, 1888 s
+    PASS  ir           2 of 2 items passed, 2188 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not applicable, with the command's reasons, as in close-3.
+
+Every project script passed, so make signoff exited 0:
+
+======================  ==========================================================
+Script                  Result
+======================  ==========================================================
+power-sources           597 VDD and 597 VSS straps, 2,388 feed points, equal to
+                        signoff/pdec_power.toml
+congestion-report       120 overflowing edges at global route, 7 over the south
+                        SRAM row and 0 over the north row, 1 vertical, worst
+                        overflow 1 (DR-12)
+views                   every view written, models one mode and corner a session
+grade-check             13 of 13 values at 1,111 ps (five max delays in each
+                        mode's written SDC, clk's period, the design file's clk
+                        period and target)
+track-report            0 on all six counts, GDS and LEF at R0 and MY
+liberty-check           LIBERTY PASS: every arc of the functional and shift
+                        models within 2 ps at all three points (largest 1.41 ps,
+                        a clock-to-output at SS)
+platform-check          0 traces of M8, M9, V7, V8, V9 or Pad
+size-report             PASS: 53,711 standard cells after routing (bar 53,900),
+                        49,062 placed, 3,411 hold cells, SLVT 6.7%
+scan-sim                SCAN PASS: 10 chains, 13,277 flops, 171 lockups, 0 wrong
+reset-sim               RESET PASS on the RTL and the netlist, 0 unknown samples
+harness                 every check at R0 and MY, timing in both modes at SS
+                        and FF at 900 MHz
+each -broken run        passed (each check failed on its damaged input)
+======================  ==========================================================
+
+The same layout at 800 MHz: the command of ``make other-grade-timing
+OTHER_PERIOD_PS=1250`` (the sign-off command's timing checks with the 800 MHz
+design file and period), run by hand on close-4's build beside the release
+run (its own --out, build/signoff/timing-1250, 21 min 14 s), passed all eight
+timing checks::
+
+    PASS  parasitics   3 of 3 items passed, 546 s
+    PASS  electrical   13 of 13 items passed, 546 s
+    PASS  corners      14 of 14 items passed, 548 s
+    PASS  slack        42 of 42 items passed, 549 s
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  sdc          22 of 22 items passed
+    SIGNOFF PARTIAL pdec (not signed off): 8 passed
+
+Worst setup at 800 MHz is +209.9 ps (func, SS) and worst hold +5.3 ps (FF),
+the figures of runs/speed_grade.rst, whose run had the constraints of
+daf04bd: the shift-mode change touches no functional path.
+
 Release 1.1: close-3
 --------------------
 

@@ -54,3 +54,5 @@ grade-800,aab6a5d,placement,8,122.9,0.0,-254.7,,,,48942,placed at CLK_PERIOD_PS=
 grade-900-0,aab6a5d,placement,8,12.5,0.0,-258.7,,,,49062,first placement at 900 MHz (1111 ps); every class positive; worst in the strength lanes' far compare; SLVT 4.4%
 grade-900-1,aab6a5d,final,8,75.9,0.0,4.2,116,0,,53971,first route at 900 MHz; sign-off timing alone (--only timing) passes: setup +75.9 ps (func SS); hold +4.2 ps (FF); 3643 hold cells; 71 cells over the size report's bar
 grade-900-2,daf04bd,final,8,77.4,0.0,5.3,140,0,,53711,SRAM clock lead 120 ps; sign-off timing alone passes: setup +77.4 ps; hold +5.3 ps; 3411 hold cells; functional models within 1.41 ps; shift models' rp_req hold up to 12.57 ps over; harness passes at R0 and MY
+at-1250,00ea80a,final,8,209.9,0.0,5.3,,,,53711,close-4's layout timed by the sign-off command's timing checks with the 800 MHz design file and period: all eight pass; setup +209.9 ps (func SS); hold +5.3 ps (FF)
+close-4,00ea80a,final,8,77.4,0.0,5.3,120,0,19484.3,53711,make signoff on a clean clone with an empty build at 900 MHz: SIGNOFF PASS (28 checks); every project script passes and make signoff exits 0 (79 min 2 s); release run SIGNOFF PASS (29; record 17 of 17; 36 min 36 s); IR 1.39%; power 55.95 mW; 3411 hold cells

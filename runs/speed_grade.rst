@@ -99,7 +99,9 @@ the release's) was timed by the sign-off command's timing checks alone,
 then with the 800 MHz constraints on the same files (``make
 other-grade-timing OTHER_PERIOD_PS=1250``, build/signoff/timing-1250). Both
 passed all eight timing checks (corners, parasitics, slack, clocks,
-electrical, sdc, constrained, exceptions).
+electrical, sdc, constrained, exceptions). On the release build (close-4, with the
+shift-mode change) the 800 MHz timing was run again and gave the same
+figures (runs/release.rst).
 
 ==================  ===========  ===========  ===========  ===========
 Worst slack, ps     setup SS     setup TT     setup FF     hold FF

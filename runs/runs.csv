@@ -56,3 +56,5 @@ grade-900-1,aab6a5d,final,8,75.9,0.0,4.2,116,0,,53971,first route at 900 MHz; si
 grade-900-2,daf04bd,final,8,77.4,0.0,5.3,140,0,,53711,SRAM clock lead 120 ps; sign-off timing alone passes: setup +77.4 ps; hold +5.3 ps; 3411 hold cells; functional models within 1.41 ps; shift models' rp_req hold up to 12.57 ps over; harness passes at R0 and MY
 at-1250,00ea80a,final,8,209.9,0.0,5.3,,,,53711,close-4's layout timed by the sign-off command's timing checks with the 800 MHz design file and period: all eight pass; setup +209.9 ps (func SS); hold +5.3 ps (FF)
 close-4,00ea80a,final,8,77.4,0.0,5.3,120,0,19484.3,53711,make signoff on a clean clone with an empty build at 900 MHz: SIGNOFF PASS (28 checks); every project script passes and make signoff exits 0 (79 min 2 s); release run SIGNOFF PASS (29; record 17 of 17; 36 min 36 s); IR 1.39%; power 55.95 mW; 3411 hold cells
+ci-12,d9a2ad7,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME: exit 0 in 48 min 47 s; not idle (layout; view and sign-off runs shared the machine for part of it)
+ci-13,33d9634,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: exit 0 in 53 min 59 s; layout 6 min 10 s; bench 564 s; mutants 1352 s; lanes 26 min (two serial Verilator builds); coverage 1610 s after them

@@ -58,3 +58,5 @@ at-1250,00ea80a,final,8,209.9,0.0,5.3,,,,53711,close-4's layout timed by the sig
 close-4,00ea80a,final,8,77.4,0.0,5.3,120,0,19484.3,53711,make signoff on a clean clone with an empty build at 900 MHz: SIGNOFF PASS (28 checks); every project script passes and make signoff exits 0 (79 min 2 s); release run SIGNOFF PASS (29; record 17 of 17; 36 min 36 s); IR 1.39%; power 55.95 mW; 3411 hold cells
 ci-12,d9a2ad7,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME: exit 0 in 48 min 47 s; not idle (layout; view and sign-off runs shared the machine for part of it)
 ci-13,33d9634,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: exit 0 in 53 min 59 s; layout 6 min 10 s; bench 564 s; mutants 1352 s; lanes 26 min (two serial Verilator builds); coverage 1610 s after them
+lead-150,aab6a5d (SRAM_CLOCK_LEAD=150 on the command line),global route,8,63.1,0.0,-10.5,140,,,53703,900 MHz with a 150 ps SRAM clock lead: the same SRAM feeds and the same layout as the 120 ps lead (runs/speed_grade.rst); flow figures at global route before the hold ECO; not signed off
+shift-1,9a4b313,final,8,137.1,0.0,5.1,,0,,53156,close-3's 800 MHz layout rebuilt with the scan flops' CLK to D checks disabled in shift mode: Liberty check passes both modes (largest 1.37 ps; shift models were up to 7.67 ps over); sign-off timing alone passes 8 of 8 (runs/views.rst)

@@ -54,10 +54,12 @@ include $(wildcard mk/*.mk)
 # Content keys
 # A stage runs again only when the content of its inputs changes. Each key
 # file holds a hash of the stage's inputs and is rewritten only when that
-# hash moves, so that make's dates follow content. $(call key,FILES,WORDS)
+# hash moves, so that make's dates follow content. The hash takes the files'
+# contents in order and leaves their paths out, so that one build reached
+# by another path keeps its keys. $(call key,FILES,WORDS)
 define key
 @mkdir -p $(dir $@)
-@{ sha256sum $(1) /dev/null; echo '$(2)'; } | sed 's|  $(CURDIR)/|  |' | sha256sum | cut -c1-64 > $@.new
+@{ sha256sum $(1) /dev/null | cut -c1-64; echo '$(2)'; } | sha256sum | cut -c1-64 > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
@@ -67,7 +69,7 @@ KIT_FILES := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/rcx_patterns.rules $(KIT
 	$(KIT)/KLayout/asap7.lyt $(KIT)/KLayout/asap7.lyp
 
 $(KEYS)/platform.key: FORCE
-	$(call key,flow/derive_platform.tcl $(KIT_FILES),$(PLATFORM_DIR))
+	$(call key,flow/derive_platform.tcl $(KIT_FILES),)
 
 $(KEYS)/synth.key: $(KEYS)/platform.key FORCE
 	$(call key,$< tools/synth.tcl tools/tools.mk flow/cells_by_instance.awk constraints/pdec.sdc $(RTL_FILES) $(RTL_INCLUDES),$(TOOL_VERSIONS) $(RTL_FILES) CLK_PERIOD_PS=$(CLK_PERIOD_PS))

@@ -183,7 +183,9 @@ foreach line [split $text \n] {
     lappend kept $line
 }
 set text [join $kept \n]
-regsub {<base-path>[^<]*</base-path>} $text "<base-path>$out/KLayout/</base-path>" text
+# An empty base path resolves from the technology file's own folder, so the
+# platform holds no path of the build folder.
+regsub {<base-path>[^<]*</base-path>} $text "<base-path></base-path>" text
 write_text $work/KLayout/asap7.lyt $text
 
 set text [read_text $kit/KLayout/asap7.lyp]

@@ -11,8 +11,9 @@ folder for each checkout:
 
 A clean build starts from an empty folder. Stages are keyed on the content of
 their inputs (`build/keys`), so an edit that leaves a stage's inputs as they
-were does not start it again. The keys hold the checkout's own paths, so a
-build folder copied from another checkout is rebuilt.
+were does not start it again. The keys hold contents alone, not paths, so the
+same build reached through the link or through its cache folder keeps its
+keys, and the derived platform names no path of the build folder.
 
 ## Threads
 

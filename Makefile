@@ -49,7 +49,7 @@ LAYOUT_SCRIPT = $(call layout,$(LAYOUT_CONFIG),$(abspath $(FLOW)),$(LAYOUT_VARIA
 # Rules of the hand-off views, gate-level simulations and own reports
 include $(wildcard mk/*.mk)
 
-.PHONY: platform synth floorplan place classes cts route final equivalence early bench lanes layout-check picture routed-picture ci ci-layout-bench ci-lanes-coverage ci-layout ci-bench ci-coverage ci-mutants power-sources congestion-report signoff clean FORCE
+.PHONY: platform synth floorplan place classes cts route final equivalence early bench lanes layout-check picture routed-picture ci ci-layout-bench ci-layout ci-bench ci-coverage ci-mutants power-sources congestion-report signoff clean FORCE
 
 # Content keys
 # A stage runs again only when the content of its inputs changes. Each key
@@ -220,8 +220,8 @@ routed-picture: $(FLOW)/final.done
 	$(call draw,$(RESULTS)/6_final.def,doc/pdec_routed.png,$(FLOW)/routed_picture.log)
 
 # Continuous integration
-# Three jobs run side by side on 14 threads in all: the layout then the
-# bench (4), the lane runs then the coverage (4), and the mutants (6). With -k
+# Three jobs run side by side on 14 threads in all: the layout, the bench and
+# the lane runs (4), the coverage (4), and the mutants (6). With -k
 # and .WAIT a job goes on past a failed part, so every check runs and any
 # failure still fails make ci. Each sign-off run needs its own folder, since a
 # run empties it first.
@@ -230,10 +230,9 @@ CI_CHECK_CORES := 4
 CI_MUTANT_CORES := 6
 
 ci: grade-defaults grade-defaults-broken
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-layout-bench ci-lanes-coverage ci-mutants
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-layout-bench ci-coverage ci-mutants
 
-ci-layout-bench: ci-layout .WAIT ci-bench
-ci-lanes-coverage: lanes .WAIT ci-coverage
+ci-layout-bench: ci-layout .WAIT ci-bench .WAIT lanes
 
 # The flow's own make calls must not run in parallel.
 ci-layout: $(BUILD)/platform/done

@@ -21,10 +21,13 @@ if [ -z "${CLK_PERIOD_PS:-}" ]; then
   echo "bench_lanes.sh: CLK_PERIOD_PS (the core clock period in ps) is not set"; exit 1
 fi
 period_ns=$(python3 -c "import sys; print(round(float(sys.argv[1]) / 1000, 6))" "$CLK_PERIOD_PS")
+# The bench's one large function held the build at one compiler process for
+# 11 minutes at the default optimization. Unoptimized, a build takes under
+# two minutes and its two runs some 25 s instead of 6.
 status=0
 for lanes in 2 4; do
   build="$out/bs$lanes"
-  verilator --binary --timing -Wno-fatal -j 4 -Irtl -DPDEC_BS_LANES=$lanes \
+  verilator --binary --timing -Wno-fatal -j 4 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -Irtl -DPDEC_BS_LANES=$lanes \
     --top-module pdec_tb -Mdir "$build" -o pdec_tb \
     $rtl rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv "$out/clock_gate_cell.sv" $bench \
     > "$build.log" 2>&1 || { tail -20 "$build.log"; exit 1; }

@@ -40,6 +40,19 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Spare cells: clusters of 16 for 1.5% of the functional cells, every
+# register within SPARE_REACH um of one, each kept SPARE_MARGIN um clear of
+# SRAM halos, channels and the south SRAM row's band (flow/spares.tcl,
+# doc/plan.rst).
+# The flow hands MACRO_ROWS_HALO_X and _Y to the floorplan alone, so the
+# spares read them under names of their own.
+export SPARE_SHARE = 1.5
+export SPARE_REACH = 25
+export SPARE_MARGIN = 2
+export SPARE_HALO_X = $(MACRO_ROWS_HALO_X)
+export SPARE_HALO_Y = $(MACRO_ROWS_HALO_Y)
+# Tie cells of the metal revision in the RTL, each given a spare TIEHI
+export METAL_REVISION_BITS = 0
 
 # Timing repair, in ps
 # The flow repairs the slow and the fast corner in one session. Setup aims

@@ -32,8 +32,9 @@ export PLACE_PINS_ARGS = -min_distance 0.5
 export PRE_GLOBAL_PLACE_TCL = $(PDEC_FLOW_DIR)/pins_m7.tcl
 # Port buffers are set at their pins before detailed placement
 # (flow/port_buffers.tcl), so that no long wire stands between a pin and its
-# buffer.
-export PRE_DETAIL_PLACE_TCL = $(PDEC_FLOW_DIR)/port_buffers.tcl
+# buffer. The spare cells are placed in the same hook (flow/spares.tcl), so
+# that the detailed placer legalizes both.
+export PRE_DETAIL_PLACE_TCL = $(PDEC_FLOW_DIR)/pre_detail_place.tcl
 
 # Hooks
 export POST_FLOORPLAN_TCL = $(PDEC_FLOW_DIR)/post_floorplan.tcl

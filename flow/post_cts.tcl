@@ -17,7 +17,8 @@ estimate_parasitics -placement
 # net nearest the pin among those that arrive SRAM_CLOCK_LEAD ahead of the
 # nearest ungated leaf at the slow corner, so that neither the buffer's
 # output nor the tree net gets a long wire. The root's own net is left
-# out, and the SRAM itself must never be gated.
+# out, and the SRAM itself must never be gated. Only functional registers
+# and clock gates make a leaf: a net that clocks spare flops alone does not.
 proc nearest {points x y} {
   set best ""
   foreach {point_x point_y} $points {
@@ -55,6 +56,9 @@ foreach inst [$block getInsts] {
   dict set tree_nets [$net getName] [list $net $arrival $points]
   foreach iterm [$net getITerms] {
     set sink [$iterm getInst]
+    if {[string match spare_* [$sink getName]]} {
+      continue
+    }
     if {[$iterm isInputSignal] && ([scan::is_flop $sink] || [scan::is_clock_gate [$sink getMaster]])} {
       lassign [$inst getLocation] x y
       dict set leaves [$net getName] [list $arrival $x $y]

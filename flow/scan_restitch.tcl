@@ -78,6 +78,9 @@ dict for {domain indexes} $scan::chain_plan {
         error "scan_restitch.tcl: chain $index forks after [llength $members] flops"
       }
       set inst [[lindex $inputs 0] getInst]
+      if {[string match spare_* [$inst getName]]} {
+        error "scan_restitch.tcl: chain $index reaches the spare flop [$inst getName]"
+      }
       lappend members $inst
       set net [[scan::output_iterm $inst] getNet]
     }

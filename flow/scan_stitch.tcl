@@ -5,9 +5,10 @@ source [file join [file dirname [info script]] scan_query.tcl]
 set block [ord::get_db_block]
 
 # Scan flops by clock domain
+# Spare flops stay off the chains, should they exist by now.
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp $scan::scan_pattern [[$inst getMaster] getName]]} {
+  if {![regexp $scan::scan_pattern [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [scan::domain $inst]

@@ -49,7 +49,7 @@ LAYOUT_SCRIPT = $(call layout,$(LAYOUT_CONFIG),$(abspath $(FLOW)),$(LAYOUT_VARIA
 # Rules of the hand-off views, gate-level simulations and own reports
 include $(wildcard mk/*.mk)
 
-.PHONY: platform synth floorplan place classes cts route final equivalence early bench lanes layout-check picture routed-picture ci ci-layout-bench ci-lanes-coverage ci-layout ci-bench ci-coverage ci-mutants power-sources congestion-report signoff clean FORCE
+.PHONY: platform synth floorplan place classes cts route final equivalence early bench lanes layout-check layout-check-broken picture routed-picture ci ci-layout-bench ci-lanes-coverage ci-layout ci-bench ci-coverage ci-mutants power-sources congestion-report signoff clean FORCE
 
 # Content keys
 # A stage runs again only when the content of its inputs changes. Each key
@@ -200,6 +200,16 @@ layout-check: $(FLOW)/place.done
 	@test -f $(LAYOUT_CHECK) || { echo "layout check $(LAYOUT_CHECK) is missing"; exit 1; }
 	$(call LAYOUT_SCRIPT,$(LAYOUT_CHECK),3_check_layout)
 
+# A chain list that leaves out one functional flop (chain 6, place 200) must
+# fail the check with that flop on no chain, though spare flops stay off the
+# chains too.
+layout-check-broken: layout-check
+	awk -F'\t' -v OFS='\t' '$$1 == 6 && $$3 == 200 {next} $$1 == 6 && $$3 > 200 {$$3--} {print}' \
+		$(RESULTS)/scan_chains.tsv > $(FLOW)/scan_chains_broken.tsv
+	! $(call LAYOUT_SCRIPT,$(LAYOUT_CHECK),3_check_layout_broken,SCAN_CHAINS=$(abspath $(FLOW))/scan_chains_broken.tsv) \
+		> $(FLOW)/check_layout_broken.log
+	grep -E '^MISS chains: .* is on no chain' $(FLOW)/check_layout_broken.log
+
 # The DR-1 and DR-9 runs at 2 and 4 strength lanes; the default build has 8
 lanes:
 	scripts/bench_lanes.sh $(BUILD)/lanes
@@ -235,7 +245,7 @@ ci-lanes-coverage: lanes .WAIT ci-coverage
 
 # The flow's own make calls must not run in parallel.
 ci-layout: $(BUILD)/platform/done
-	time $(MAKE) --no-print-directory -j 1 place equivalence layout-check early
+	time $(MAKE) --no-print-directory -j 1 place equivalence layout-check layout-check-broken early
 
 ci-bench: $(BUILD)/platform/done $(GRADE_DESIGN)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(CI_CHECK_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci/bench

@@ -537,13 +537,14 @@ if {![file readable $chain_file]} {
     }
   }
 
-  # Every functional flop is on exactly one chain; only synchronizer stages stay out.
+  # Every functional flop is on exactly one chain; only synchronizer stages
+  # and spare flops stay out.
   set off_chain 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp $scan::scan_pattern $master] || [regexp $scan::swap_pattern $master]} {
-      if {[dict exists $synchronizers [$inst getName]]} {
+      if {[dict exists $synchronizers [$inst getName]] || [string match spare_* $name]} {
         continue
       }
       if {![dict exists $on_chain $name]} {
@@ -562,6 +563,105 @@ if {![file readable $chain_file]} {
   if {$off_chain > 10} {
     miss chains "[expr {$off_chain - 10}] more flops are on no chain"
   }
+}
+
+# Spare cells
+# Every spare input is tied to a TIELO of the spares, every spare output but
+# the ties' is open, spare flops run on clk and stay off the chains, and no
+# spare stands in the band of the south SRAM row.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+      return [expr {[string match spare_* [$driver getName]] && [string match TIELO* [[$driver getMaster] getName]]}]
+    }
+  }
+  return 0
+}
+
+proc open_output {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach other [$net getITerms] {
+    if {$other ne $iterm && [$other isInputSignal]} {
+      return 0
+    }
+  }
+  expr {[llength [$net getBTerms]] == 0}
+}
+
+set band_top ""
+foreach inst $stage_srams {
+  set box [$inst getBBox]
+  if {[$box yMin] == [$core yMin] && ($band_top eq "" || [$box yMax] > $band_top)} {
+    set band_top [$box yMax]
+  }
+}
+set spare_kinds [dict create]
+set clusters [dict create]
+set spare_flops 0
+set spare_misses 0
+proc spare_miss {text} {
+  global spare_misses
+  incr spare_misses
+  if {$spare_misses <= 10} {
+    miss spares $text
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  dict incr spare_kinds $master
+  if {[regexp {^spare_(c[0-9]+)_} $name -> cluster]} {
+    dict set clusters $cluster 1
+  }
+  set box [$inst getBBox]
+  if {$band_top ne "" && [$box yMin] < $band_top} {
+    spare_miss "$name stands in the band of the south SRAM row (below y = [um $band_top])"
+  }
+  foreach mterm [scan::signal_mterms [$inst getMaster] INPUT] {
+    set iterm [$inst findITerm [$mterm getName]]
+    if {[$mterm getName] eq "CLK"} {
+      if {[scan::domain $inst] ne "clk"} {
+        spare_miss "$name is clocked from '[scan::domain $inst]', not clk"
+      }
+    } elseif {![tied_low $iterm]} {
+      spare_miss "$name [$mterm getName] is not tied to a spare TIELO"
+    }
+  }
+  if {![string match TIE* $master]} {
+    foreach mterm [scan::signal_mterms [$inst getMaster] OUTPUT] {
+      if {![open_output [$inst findITerm [$mterm getName]]]} {
+        spare_miss "$name [$mterm getName] drives a load"
+      }
+    }
+  }
+  if {[scan::is_flop $inst]} {
+    incr spare_flops
+    if {[info exists on_chain] && [dict exists $on_chain [string map {\\ {}} $name]]} {
+      spare_miss "spare flop $name is on a chain"
+    }
+  }
+}
+if {$spare_misses > 10} {
+  miss spares "[expr {$spare_misses - 10}] more spare misses"
+}
+if {[dict size $spare_kinds] == 0} {
+  miss spares "no spare cells (spare_*)"
+} elseif {$spare_misses == 0} {
+  set total [tcl::mathop::+ {*}[dict values $spare_kinds]]
+  pass spares "$total cells in [dict size $clusters] clusters, none in the south SRAM row's band, inputs tied low, outputs open"
+  pass spares "$spare_flops spare flops off the chains on clk, D, SI and SE tied low, QN open"
+  pass spares "by kind: [join [lmap {kind count} [lsort -stride 2 -index 0 $spare_kinds] {string cat $count " " [regsub {_ASAP7_75t_L$} $kind {}]}] {, }]"
 }
 
 if {$misses} {

@@ -6,7 +6,7 @@ GATE_CHAINS := $(RESULTS)/4_scan_chains.tsv
 GATE_CELLS := $(GATESIM)/cells/asap7_cells.v
 GATE_MACROS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv
 GATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SCAN_BREAKS := cut swap short gate
+SCAN_BREAKS := cut swap short loose gate
 
 .PHONY: scan-sim reset-sim scan-sim-broken reset-sim-broken
 
@@ -36,7 +36,9 @@ scan-sim: $(FLOW)/final.done $(GATE_NETLIST) $(GATE_CHAINS) $(GATE_CELLS)
 	grep -x 'SCAN PASS' $(GATESIM)/scan/shift.log
 
 # Each broken netlist must fail both the trace and the flush, and the flush
-# must fail on its own check, not on a compile error.
+# must fail on its own check, not on a compile error. The functional flop
+# taken off its chain in loose.v must be counted as unchained, though it is
+# tied like a spare flop.
 scan-sim-broken: scan-sim
 	mkdir -p $(GATESIM)/broken
 	python3 scripts/scan_break.py $(GATE_NETLIST) $(GATE_CHAINS) $(GATESIM)/broken
@@ -46,6 +48,9 @@ scan-sim-broken: scan-sim
 			echo "scan trace passed on $$variant.v"; exit 1; \
 		fi; \
 		head -1 $(GATESIM)/broken/trace_$$variant.log; \
+		if test $$variant = loose; then \
+			grep -x 'scan_flops_unchained 1' $(GATESIM)/broken/trace_loose.log || exit 1; \
+		fi; \
 		if $(call simulate,$(GATESIM)/broken/shift_$$variant.log,scan_shift_tb,$(GATE_CELLS) $(GATE_MACROS) \
 			$(GATESIM)/broken/$$variant.v tb/gate/scan_shift_tb.sv $$(cat $(GATESIM)/scan/chains.args)); then \
 			echo "scan flush passed on $$variant.v"; exit 1; \

@@ -82,6 +82,16 @@ def main(netlist_path, chains_path, out_dir):
     (out / "short.v").write_text(short)
     print(f"short.v: {skipped} (chain 5, position 300) bypassed, chain 5 has {len(chains[5]) - 1} flops")
 
+    # A functional flop taken off its chain and tied like a spare flop
+    # Only its name tells it from a spare, so the checks must still miss it.
+    tie = pin(text, "spare_c00_tielo_0", "L")
+    loose, after = chains[6][200], chains[6][201]
+    unchained = connect(text, after, "SI", pin(text, loose, "SI"))
+    for pin_name in ("D", "SI", "SE"):
+        unchained = connect(unchained, loose, pin_name, tie)
+    (out / "loose.v").write_text(unchained)
+    print(f"loose.v: {loose} (chain 6, position 200) off its chain, D, SI and SE on {tie}")
+
     # Clock gate closed in shift
     gate = connect(text, GATE, "SE", "1'b0")
     (out / "gate.v").write_text(gate)

@@ -12,7 +12,9 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
 LOCKUP = re.compile(r"^DFFLQN")
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
+TIE_LOW = re.compile(r"^TIELO")
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out", "H", "L"}
+SPARE = "spare_"
 
 
 def fail(message):
@@ -185,11 +187,29 @@ def main(netlist_path, chains_path, plusargs_path):
                     print(f"chain {chain} position {position}: netlist has {got}, list has {want}")
                     break
 
-    # Scan flops left out
+    # Scan flops left out. Spare flops must be: D, SI and SE tied low, QN open.
     scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE)}
+    scan_flops -= spare_flops
     chained = {name for members, _, _ in traced.values() for name in members}
     for name in sorted(scan_flops - chained)[:10]:
         print(f"scan flop {name} is on no chain")
+    spares_chained = spare_flops & chained
+    for name in sorted(spares_chained)[:10]:
+        print(f"spare flop {name} is on a chain")
+    spares_loose = set()
+    for name in sorted(spare_flops):
+        pins = cells[name][1]
+        for pin in ("D", "SI", "SE"):
+            origin, _ = source(pins.get(pin, ""), cells, drivers)
+            driver = cells.get(origin.split("/")[0], ("", {}))[0]
+            if not (origin.endswith("/L") and TIE_LOW.match(driver)):
+                spares_loose.add(name)
+                if len(spares_loose) <= 10:
+                    print(f"spare flop {name}: {pin} comes from {origin or 'nothing'}, not a TIELO")
+        if loads.get(pins.get("QN", ""), []):
+            spares_loose.add(name)
+            print(f"spare flop {name}: QN drives {len(loads[pins['QN']])} loads")
 
     # Every clock gate must open in shift
     clock_gates = [name for name, (master, _) in cells.items() if CLOCK_GATE.match(master)]
@@ -207,10 +227,13 @@ def main(netlist_path, chains_path, plusargs_path):
     print(f"scan_lockups {sum(lockups for _, _, lockups in traced.values())}")
     print(f"scan_flops {len(scan_flops)}")
     print(f"scan_flops_unchained {len(scan_flops - chained)}")
+    print(f"scan_spare_flops {len(spare_flops)} (off the chains, D, SI and SE tied low, QN open)")
+    print(f"scan_spare_flops_chained {len(spares_chained)}")
+    print(f"scan_spare_flops_not_tied {len(spares_loose)}")
     print(f"scan_chain_mismatches {mismatches}")
     print(f"scan_clock_gates {len(clock_gates)}")
     print(f"scan_clock_gates_off_scan_en {closed_gates}")
-    if mismatches or scan_flops - chained or closed_gates:
+    if mismatches or scan_flops - chained or spares_chained or spares_loose or closed_gates:
         sys.exit(1)
 
     # Lengths and parities for the flush

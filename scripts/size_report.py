@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed cell count, utilization, SLVT share and outline of the layout."""
+"""Placed cell count, spare cells, utilization, SLVT share and outline of the layout."""
 
 import argparse
 import math
@@ -26,6 +26,9 @@ CLOCK_PREFIXES = ("clkbuf",)
 PORT_PREFIXES = ("input", "output")
 REPAIR_PREFIXES = ("rebuffer", "load_slew", "split", "wire", "max_length")
 SCAN_FLOP_MASTERS = ("SDF",)
+# Spare cells are counted apart from the functional cells, which the bar
+# holds, and by kind
+SPARE_PREFIX = "spare_"
 
 VERILOG_WORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg",
                  "assign", "supply0", "supply1", "tri"}
@@ -151,9 +154,10 @@ def tally(layout, masters, path):
     if missing:
         raise InputError(f"{path}: masters in no LEF: {' '.join(missing[:5])}")
 
-    counts = dict.fromkeys(("cells", "taps", "macros", "fill", "slvt", "hold", "clock",
+    counts = dict.fromkeys(("cells", "spares", "taps", "macros", "fill", "slvt", "hold", "clock",
                             "port", "repair", "scan"), 0)
-    areas = dict.fromkeys(("cells", "taps", "macros"), 0.0)
+    areas = dict.fromkeys(("cells", "spares", "taps", "macros"), 0.0)
+    spare_kinds = {}
     for name, master in layout["components"]:
         entry = masters[master]
         cell_class = entry["class"] or ""
@@ -164,6 +168,9 @@ def tally(layout, masters, path):
             continue
         elif cell_class.startswith(("CORE WELLTAP", "ENDCAP")):
             kind = "taps"
+        elif name.startswith(SPARE_PREFIX):
+            kind = "spares"
+            spare_kinds[master] = spare_kinds.get(master, 0) + 1
         else:
             kind = "cells"
         counts[kind] += 1
@@ -185,7 +192,7 @@ def tally(layout, masters, path):
             counts["scan"] += 1
     if counts["cells"] == 0:
         raise InputError(f"{path}: no standard cells")
-    return counts, areas
+    return counts, areas, spare_kinds
 
 
 def read_netlist(path, masters):
@@ -274,20 +281,28 @@ def main():
     low = round(TARGET_CELLS * (1 - CELL_TOLERANCE))
     high = round(TARGET_CELLS * (1 + CELL_TOLERANCE))
     bar = f"against {TARGET_CELLS} +/- {CELL_TOLERANCE:.0%} ({low} to {high})"
-    for stage, (layout, counts, areas) in stages.items():
+    for stage, (layout, counts, areas, _) in stages.items():
         if stage == "final":
             state = verdict("placed_cells_final", low <= counts["cells"] <= high)
         else:
             state = "checked after routing only"
-        print(f"placed_cells_{stage} {counts['cells']} standard cells without taps, fill and decaps, "
-              f"{bar}: {state}")
+        print(f"placed_cells_{stage} {counts['cells']} functional standard cells without spares, taps, fill "
+              f"and decaps, {bar}: {state}")
+
+    # Spare cells beside them
+    for stage, (layout, counts, areas, spare_kinds) in stages.items():
+        share = 100 * counts["spares"] / counts["cells"]
+        print(f"spare_cells_{stage} {counts['spares']} ({share:.2f}% of the functional cells, "
+              f"{areas['spares']:.1f} um2, spare_*)")
+        for master in sorted(spare_kinds):
+            print(f"spare_cells_{stage}_{master.removesuffix('_ASAP7_75t_L')} {spare_kinds[master]}")
 
     kinds = (("hold_buffers", "hold", "hold*"), ("clock_buffers", "clock", "clkbuf*"),
              ("port_buffers", "port", "input*, output*"),
              ("repair_buffers", "repair", "rebuffer*, load_slew*, split*, wire*, max_length*"),
-             ("scan_flops", "scan", "masters SDF*"))
+             ("scan_flops", "scan", "masters SDF*, spares aside"))
     for figure, key, rule in kinds:
-        for stage, (_, counts, _) in stages.items():
+        for stage, (_, counts, _, _) in stages.items():
             print(f"{figure}_{stage} {counts[key]} ({rule})")
 
     def core_area_um2(layout):
@@ -295,11 +310,11 @@ def main():
         return (x2 - x1) * (y2 - y1) / layout["units"] ** 2
 
     # Utilization
-    for stage, (layout, counts, areas) in stages.items():
+    for stage, (layout, counts, areas, _) in stages.items():
         core_area = core_area_um2(layout)
-        used = areas["cells"] + areas["taps"] + areas["macros"]
+        used = areas["cells"] + areas["spares"] + areas["taps"] + areas["macros"]
         print(f"utilization_{stage}_pct {100 * used / core_area:.1f} (cells {areas['cells']:.1f} + "
-              f"taps {areas['taps']:.1f} + macros {areas['macros']:.1f} um2 over a core of {core_area:.1f} um2)")
+              f"spares {areas['spares']:.1f} + taps {areas['taps']:.1f} + macros {areas['macros']:.1f} um2 over a core of {core_area:.1f} um2)")
 
     layout = stages["final"][0]
     units = layout["units"]
@@ -312,7 +327,7 @@ def main():
           f"+/- {UTILIZATION_TOLERANCE:.0f} points: {verdict('utilization_start_pct', held)}")
 
     # Threshold voltage
-    for stage, (_, counts, _) in stages.items():
+    for stage, (_, counts, _, _) in stages.items():
         share = 100 * counts["slvt"] / counts["cells"]
         if stage == "final":
             state = verdict("slvt_share_final_pct", share <= SLVT_LIMIT)

@@ -49,7 +49,7 @@ LAYOUT_SCRIPT = $(call layout,$(LAYOUT_CONFIG),$(abspath $(FLOW)),$(LAYOUT_VARIA
 # Rules of the hand-off views, gate-level simulations and own reports
 include $(wildcard mk/*.mk)
 
-.PHONY: platform synth floorplan place classes cts route final equivalence early bench lanes layout-check layout-check-broken picture routed-picture ci ci-layout-bench ci-lanes-coverage ci-layout ci-bench ci-coverage ci-mutants power-sources congestion-report signoff clean FORCE
+.PHONY: platform synth floorplan place classes cts route final equivalence early bench lanes layout-check layout-check-broken picture routed-picture spare-picture ci ci-layout-bench ci-lanes-coverage ci-layout ci-bench ci-coverage ci-mutants power-sources congestion-report signoff clean FORCE
 
 # Content keys
 # A stage runs again only when the content of its inputs changes. Each key
@@ -226,6 +226,10 @@ picture: $(FLOW)/place.done
 
 routed-picture: $(FLOW)/final.done
 	$(call draw,$(RESULTS)/6_final.def,doc/pdec_routed.png,$(FLOW)/routed_picture.log)
+
+# The placed block with each spare cluster ringed
+spare-picture: $(FLOW)/place.done
+	PICTURE_SPARES=1 $(call draw,$(FLOW)/3_place.def,doc/pdec_spares.png,$(FLOW)/spare_picture.log)
 
 # Continuous integration
 # Three jobs run side by side on 14 threads in all: the layout then the

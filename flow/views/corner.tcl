@@ -27,20 +27,37 @@ foreach sdc $::env(VIEW_SDC_FILES) {
 
 # Scan flops in shift
 # The shift constraints disable the checks on the scan flops' D pins, which
-# holds only while scan_en reaches every SE pin at 1.
+# holds only while scan_en reaches every SE pin at 1. Spare flops have SE
+# tied low and D tied low, so they capture a constant in either mode.
 if {$mode eq "shift"} {
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+  set scan_flops {}
+  set spare_flops {}
+  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] {
+    if {[string match spare_* [get_full_name $flop]]} {
+      lappend spare_flops $flop
+    } else {
+      lappend scan_flops $flop
+    }
+  }
   set loose {}
   foreach flop $scan_flops {
     if {[sta::pin_sim_logic_value [get_pins -of_objects $flop -filter "name == SE"]] ne "1"} {
       lappend loose [get_full_name $flop]
     }
   }
+  foreach flop $spare_flops {
+    foreach pin {D SE} {
+      if {[sta::pin_sim_logic_value [get_pins -of_objects $flop -filter "name == $pin"]] ne "0"} {
+        lappend loose [get_full_name $flop]/$pin
+      }
+    }
+  }
   if {![llength $scan_flops] || [llength $loose]} {
-    puts stderr "shift mode: [llength $loose] of [llength $scan_flops] scan flops have SE not held at 1 ([lrange $loose 0 4])"
+    puts stderr "shift mode: [llength $loose] scan flop pins of [llength $scan_flops] scan and [llength $spare_flops] spare flops are not held (SE at 1, spares' D and SE at 0): [lrange $loose 0 4]"
     exit 1
   }
   puts "view_shift_${corner}_scan_flops_shifting [llength $scan_flops]"
+  puts "view_shift_${corner}_spare_flops_tied [llength $spare_flops]"
 }
 
 puts [format "view_%s_%s_setup_slack_ps %.1f" $mode $corner [worst_slack -max]]

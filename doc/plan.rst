@@ -577,10 +577,13 @@ Clock trees, scan and threshold voltages
 
 clk has one tree from the north center. The SRAM clock pins are taken off the
 tree builder and hung on the register tree afterwards, on the tree net
-nearest each SRAM that arrives 100 ps (SS) ahead of its nearest leaf. The SRAM
-clock then comes ahead of the registers that write the SRAM, which meets the SRAMs' 50 ps of input hold without delay
-cells, and the read and write paths have over 400 ps of setup slack at SS to
-pay for it. fab_clk and rp_clk have small trees of their own.
+nearest each SRAM that arrives 120 ps (SS) ahead of its nearest leaf. Only
+functional registers and clock gates count as leaves, so a leaf that clocks
+spare flops alone is passed over. The SRAM clock then comes ahead of the
+registers that write the SRAM, which meets the SRAMs' 50 ps of input hold
+without delay cells, and the read and write paths have over 400 ps of setup
+slack at SS to pay for it. At 900 MHz a lead of 100 ps left 251 delay cells
+on SRAM inputs and 120 ps left 7 (runs/speed_grade.rst). fab_clk and rp_clk have small trees of their own.
 Every register group with an enable is gated by an ICGx1 cell behind
 pdec_clock_gate, with its test enable on scan_en.
 
@@ -606,3 +609,95 @@ each.
 
 Flops and clock buffers are LVT. SLVT is used only where timing needs it, on at
 most 28% of the cells.
+
+
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a logic fix found after the masks
+are made can be wired in the metal layers alone. Spares are placed as
+clusters of 16 cells, each cluster a small kit for one fix, and the clusters
+follow the registers, since a fix nearly always changes what some register
+loads.
+
+Count
+~~~~~
+
+We give 1.5% of the functional cells to spares. Counted when they are
+placed, just before detailed placement, pdec has 48,753 functional cells, and
+1.5% of that is 731, which we round to 46 clusters of 16 (736 cells). The
+spares take 87 um2, a quarter of a percent of the core, and their flops join
+the clock tree. The size report holds its bar to the functional cells and
+lists the spares beside them by kind.
+
+Contents
+~~~~~~~~
+
+Every input of a spare is tied to the cluster's own TIELO and every output is
+left open, so a fix cuts a tie net and wires the spare in. The gates and the
+tie nets are dont_touch, which keeps repair from removing or resizing them.
+The flops are left free, because the tree builder stops at a dont_touch flop
+(ODB-0370).
+
+======================  =====  ===========================================
+Cells                   Count  Why
+======================  =====  ===========================================
+NAND2x1, NOR2x1         2 + 2  any small function, at the drive the flow
+                               places most
+AOI22x1, OAI22x1        1 + 1  an and-or term or a two-way select in one
+                               cell, such as a new enable on a register
+INVx1, INVx2            1 + 1  polarity, at two drives
+BUFx2, BUFx4            1 + 1  a longer ECO wire, at two drives
+TIEHIx1, TIELOx1        1 + 1  TIELO ties the cluster's inputs, TIEHI
+                               gives a new constant 1
+HB4xp67, HB1xp67        1 + 1  hold on a changed path: the two delay
+                               cells hold repair uses most (1,573 and
+                               1,046 in the release 1.2 layout)
+SDFHx1                  2      a new register, of the kind scan insertion
+                               makes, clocked from clk
+======================  =====  ===========================================
+
+Every kind is LVT and one the flow itself places. The flow bars the other xp
+cells and the x1p5 drives, so the logic gates are x1 and up. A spare flop
+takes clk from the tree like any register, with D, SI and SE tied low and QN
+open. It is not on a chain, so a register made from it in a fix is not
+scanned, and a clk leaf that clocks spare flops alone never feeds an SRAM
+clock.
+
+Placement
+~~~~~~~~~
+
+flow/spares.tcl places the clusters after the chains are stitched and before
+detailed placement, which legalizes them with the port buffers. It sorts the
+13,341 placed registers by location and cuts them into 46 groups of equal
+count, each time across the wider side of the group, and puts a cluster at
+each group's centroid. Density therefore follows the registers, and the lanes
+and the context store between the north SRAM row and the south staging pair
+get the most. At about 290 registers a group and 0.53 registers per um2 of
+standard-cell area, a group covers about 550 um2, a square of 23 um whose
+corners lie 17 um from its centre, which leaves room under 25 um for groups
+of other shapes. The script checks every register against 25 um and adds a
+cluster where one is short.
+
+Three kinds of place take no cluster, and a centroid that falls in one is
+moved to its nearest edge:
+
+* the SRAM halos (1.0 um beside and 1.08 um above and below each SRAM), where
+  rows stop, with a further 2 um so that the legalizer keeps the cluster
+  together;
+* the soft blockages over the top-line channels, which keep the channel
+  mouths for the read registers and their wires;
+* the band of the south SRAM row, from the core's south edge to the top of
+  the staging SRAMs (y up to 48.96 um, across the whole core), where the
+  release 1.2 global route overflows 7 gcell edges at the SRAMs' pin faces
+  (DR-12 of the design review, make congestion-report).
+
+The band holds 3,301 registers, a quarter of the block: the read FIFO and
+decompressor to the west of the staging pair and the compressor and write
+FIFO to its east. A register there is measured from the nearest point on the
+band's edge, so their clusters line the band's north edge, and the farthest
+register in the band lies 49.8 um from a cluster. The same holds for the ten
+slice enables that stand between the top-line SRAMs, 40 to 54 um from a
+cluster. Every other register lies within 25 um of one, 17.4 um at worst in
+the routed layout. make spare-map lists every cluster with its place and
+kinds, and make spare-picture rings them on the placed block.

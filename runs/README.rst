@@ -22,6 +22,8 @@ Each record below gives the cause and the fix.
 * views.rst: the hand-off views and their checks
 * release.rst: the closing sign-off run of the release layout
 * harness.rst: the chip harness on the hand-off views, at R0 and MY
+* spares.rst: the spare cells against release 1.2, placed and routed, with
+  spare_map.txt, the cluster list of that layout
 
 Time of make ci
 ---------------

@@ -1,0 +1,116 @@
+Spare cells against release 1.2
+===============================
+
+Run spares-1 is ``make final`` on the spare flow (8ed3bde) with the RTL of
+release 1.2, at 900 MHz, four threads, in a build folder of its own. The RTL,
+synthesis and floorplan are those of release 1.2, so every difference below
+comes from the 736 spare cells and what they did to the placement, the clock
+tree and the repairs. The release 1.2 figures come from the closing run's
+build (close-4, 00ea80a). The flow without spares, run in this folder first,
+gave the same placement classes to the tenth of a ps.
+
+Placement by class
+------------------
+
+Worst setup path of each class at SS in functional mode after placement, from
+flow/report_classes.tcl (3_report_classes.log):
+
+================================================  ===========  ===========
+Class (worst path)                                1.2          spares-1
+================================================  ===========  ===========
+forwarding loop, P2 half                          +206.9 ps    +206.4 ps
+forwarding loop, P1 half                          +398.4 ps    +396.0 ps
+top-line SRAM read into the lanes                 +710.4 ps    +710.7 ps
+column SRAM read                                  +719.3 ps    +717.7 ps
+SRAM inputs                                       +468.6 ps    +467.2 ps
+port inputs (ipm_ready)                           +68.0 ps     +67.6 ps
+port outputs (syn_ready)                          +49.3 ps     +47.4 ps
+other clk paths (strength lanes' far compare)     +12.5 ps     +13.6 ps
+fab_clk                                           +328.4 ps    +327.5 ps
+rp_clk                                            +4,327.1 ps  +4,327.3 ps
+clk to fab_clk                                    +766.7 ps    +766.8 ps
+fab_clk to clk                                    +565.5 ps    +565.0 ps
+clk to rp_clk                                     +979.6 ps    +979.7 ps
+rp_clk to clk                                     +260.2 ps    +265.9 ps
+rst_n                                             +894.5 ps    +894.6 ps
+placed functional cells                           49,062       49,062
+spare cells                                       none         736
+================================================  ===========  ===========
+
+The spares are placed after global placement and repair, so the functional
+cells stand where they stood, and the detailed placer only makes room for the
+clusters. Every class moved by 2.4 ps or less, except rp_clk to clk, which
+gained 5.7 ps, so nothing needed changing at placement.
+
+Congestion did not grow. The last global route overflows 118 tracks on 118
+gcell edges against 140 on 139 in release 1.2, and make congestion-report
+counts 97 overflowing edges against 120, of which 7 lie over the south SRAM
+row in both (worst overflow 1) and none over the north row.
+
+Routed
+------
+
+=====================================  ===========  ===========
+Figure, flow's final report            1.2          spares-1
+=====================================  ===========  ===========
+setup, worst slack at SS               +69.9 ps     +59.0 ps
+hold, worst slack at FF                +6.1 ps      +6.5 ps
+clk sinks of the tree builder          12,525       12,617
+clock leaf buffers (clkbuf_leaf)       777          881
+hold cells at global route             3,403        3,681
+functional cells after routing         53,711       53,893
+spare cells after routing              none         736
+router DRC, antenna violations         0, 0         0, 0
+=====================================  ===========  ===========
+
+The tree took all 92 spare flops. clk has 92 more sinks, and every spare flop
+hangs on a clknet_leaf net. The SRAM clock feeds were chosen among 163
+functional leaves, and each came 135 to 154 ps ahead of its nearest one.
+
+The functional cells grew by 182 after routing, to 53,893 against the size
+report's bar of 53,900, 7 cells under it. The growth is in the tree and in
+hold repair: 104 more leaf buffers for the spare flops and the tree built
+round them, 278 more hold cells at global route (clk registers 1,034 against
+881, SRAM inputs 55 against 7), and 219 rebuffer cells from the repair after
+the tree, which had put in none in release 1.2. The spare cells themselves
+are not counted in the bar (size report: ``spare_cells_final 736 (1.37% of
+the functional cells, 87.2 um2, spare_*)``).
+
+Sign-off timing, ``signoff run --only slack``, failed on one end out of
+28,083: hold at FF in both modes misses by 0.115 ps, from scan_in[5] to the
+SI pin of u_topline.slice_enable[4], a register between the top-line SRAMs
+on a late leaf (162 ps against the port's reference arrival of 141 ps).
+Setup is +66.3 ps. The flow's hold ECO had not seen that end, because its own
+extraction put it above the 6 ps margin (HOLD_ECO_MARGIN). In release 1.2
+the worst hold at FF was +5.3 ps.
+
+::
+
+    fail hold/func/FF: -0.000115 ns (at least 0), scan_in[5] to u_topline.slice_enable[4]$_SDFF_PP0_/SI; 1 of 28083 endpoints miss, by 0.000115 ns in all
+    figures: period_ns=1.111 setup_slack_ns=0.0663 hold_slack_ns=-0.000115
+
+Checks
+------
+
+=================================  ===========================================
+Check                              Result on spares-1
+=================================  ===========================================
+make layout-check                  pass: 736 cells in 46 clusters, none in the
+                                   band, 92 spare flops off the chains
+make layout-check-broken           fails as it must: the left-out flop is on
+                                   no chain
+make equivalence                   equivalent, with the spares in the netlist
+make scan-sim                      pass: 10 chains, 13,277 scan flops, 0 wrong;
+                                   92 spare flops, 0 chained, 0 not tied
+make scan-sim-broken               every copy fails; loose.v (a functional
+                                   flop tied like a spare) is unchained
+make size-report                   pass, 53,893 functional cells
+make spare-map                     46 clusters of 16, reach 17.4 um outside
+                                   the SRAM rows
+shift view at FF                   13,277 scan flops shifting, 92 spare flops
+                                   tied
+signoff --only slack               fail, hold at FF by 0.115 ps (above)
+=================================  ===========================================
+
+Not run on this layout: the whole sign-off, the other view sessions and the
+Liberty check, the reset simulation, the chip harness and make ci.

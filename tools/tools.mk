@@ -14,10 +14,12 @@ PLATFORM_DIR=$(PLATFORM_DIR) gatesyn --run-record $(1)/run.json tools/synth.tcl 
 endef
 
 # Reference for equivalence: the RTL with the scan outputs taken off, since
-# the RTL only ties them low. $(call reference,OUT,TOP,SOURCES)
+# the RTL only ties them low. The SIMPLE library brings the tie cells that the
+# RTL instantiates for the metal revision. $(call reference,OUT,TOP,SOURCES)
 define reference
 gatesyn ref --top $(2) --threads $(NUM_CORES) --remove-port scan_out \
 	--lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	--lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
 	--lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 	--lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 	--findings $(1).findings -o $(1) $(3)

@@ -22,6 +22,7 @@
     "rtl/pdec_sram_64x256.sv",
     "rtl/pdec_sync.sv",
     "rtl/pdec_syntax_in.sv",
+    "rtl/pdec_tie.sv",
     "rtl/pdec_topline.sv"
   ],
   "inc": [

@@ -1,4 +1,4 @@
-// Table banks, COMMIT and STATUS, and the core side of the register port
+// Table banks, COMMIT, STATUS and ID, and the core side of the register port
 //
 // An access from pdec_regport is taken once per rising edge of the
 // synchronized request and acknowledged until the request falls. Every table
@@ -39,6 +39,11 @@ module pdec_regs
   localparam logic [7:0] ADDR_B1_PICTURE = 8'h81;
   localparam logic [7:0] ADDR_COMMIT = 8'h88;
   localparam logic [7:0] ADDR_STATUS = 8'h89;
+  localparam logic [7:0] ADDR_ID = 8'h8A;
+
+  // ID register: block code "PD" and release 1.3
+  localparam logic [15:0] ID_BLOCK = 16'h5044;
+  localparam logic [7:0] ID_RELEASE = 8'h13;
 
   // request crossing
   logic request;
@@ -272,6 +277,28 @@ module pdec_regs
     end
   end
 
+  // Metal revision
+  // Each bit comes from a tie cell of its own, so a metal-only fix can swap
+  // TIELO for TIEHI in place and mark the new revision without touching the
+  // base layers.
+  logic [3:0] metal_revision;
+
+  pdec_tie #(.VALUE(1'b0)) u_metal_revision_0 (
+    .value(metal_revision[0])
+  );
+
+  pdec_tie #(.VALUE(1'b0)) u_metal_revision_1 (
+    .value(metal_revision[1])
+  );
+
+  pdec_tie #(.VALUE(1'b0)) u_metal_revision_2 (
+    .value(metal_revision[2])
+  );
+
+  pdec_tie #(.VALUE(1'b0)) u_metal_revision_3 (
+    .value(metal_revision[3])
+  );
+
   // register read
   logic [31:0] read_data;
   logic read_clk;
@@ -297,6 +324,8 @@ module pdec_regs
     end else if (reg_addr == ADDR_STATUS) begin
       read_data[9:8] = ~commit_q;
       read_data[5:0] = flags_q;
+    end else if (reg_addr == ADDR_ID) begin
+      read_data = {ID_BLOCK, ID_RELEASE, 4'h0, metal_revision};
     end
     if (!rst_n) begin
       read_data = 32'd0;

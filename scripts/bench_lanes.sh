@@ -4,8 +4,8 @@ set -euo pipefail
 out=${1:-build/lanes}
 mkdir -p "$out"
 
-# The sign-off bench builds kit cells from Liberty. Here the one kit cell of
-# the RTL, the clock gate, gets a behavioural model of its own.
+# The sign-off bench builds the clock gate from Liberty. Here it gets a
+# behavioural model of its own, and the tie cells take the project's model.
 cat > "$out/clock_gate_cell.sv" <<'MODEL'
 module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
   logic enable_latch;
@@ -26,7 +26,8 @@ for lanes in 2 4; do
   build="$out/bs$lanes"
   verilator --binary --timing -Wno-fatal -j 4 -Irtl -DPDEC_BS_LANES=$lanes \
     --top-module pdec_tb -Mdir "$build" -o pdec_tb \
-    $rtl rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv "$out/clock_gate_cell.sv" $bench \
+    $rtl rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv \
+    rtl/models/pdec_tie_cells.sv "$out/clock_gate_cell.sv" $bench \
     > "$build.log" 2>&1 || { tail -20 "$build.log"; exit 1; }
   for test in context backpressure; do
     log="$out/bs${lanes}_$test.log"

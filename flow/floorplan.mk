@@ -36,6 +36,7 @@ export PRE_GLOBAL_PLACE_TCL = $(PDEC_FLOW_DIR)/pins_m7.tcl
 export PRE_DETAIL_PLACE_TCL = $(PDEC_FLOW_DIR)/port_buffers.tcl
 
 # Hooks
+export PRE_FLOORPLAN_TCL = $(PDEC_FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PDEC_FLOW_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS = $(PDEC_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PDEC_FLOW_DIR)/macros.tcl

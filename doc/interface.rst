@@ -491,6 +491,7 @@ Address        Name        Content
 0x81           B1_PICTURE  bank 1 picture parameters
 0x88           COMMIT      commit bits
 0x89           STATUS      error flags and bank state
+0x8A           ID          block code, release and metal revision
 =============  ==========  ===================================================
 
 Other addresses read 0 and ignore writes.
@@ -517,9 +518,16 @@ STATUS         0         width: a picture wider than 512 macroblocks
                4         col_map: a co-located picture not found in list 0
                5         stream: a co-located stream error
                9:8       free: bank n holds no commit
+ID             3:0       metal_revision: 0 until a fix made in metal alone
+                         raises it
+               15:8      release: the major number in bits 15:12 and the
+                         minor in bits 11:8 (0x13 is release 1.3)
+               31:16     block: 0x5044
 =============  ========  ====================================================
 
 STATUS bits 5:0 are sticky and clear when written with 1. Unused bits read 0.
+ID is read-only. A write to it is ignored and sets no STATUS flag. Release 1.3
+reads 0x50441300. Each metal_revision bit comes from a tie cell of its own.
 
 Temporal direct maps refIdxCol by picture: refIdxL0 is the lowest reference
 index of the current slice's list 0 whose table entry has the co-located

@@ -56,6 +56,9 @@ between two occupancy compares      the subtractor's carry-to-sum arc, which the
 of the registered pointers          timing model leaves out, and the model stated
                                     the setup of fab_rd_valid 6.21 ps early
                                     (runs/liberty_arc.rst)
+an ID register at 0x8A, whose       release 1.3: software reads which block and
+metal revision comes from four      release it talks to, and a fix made in metal
+tie cells of its own                alone can raise the revision
 ==================================  ===============================================
 
 
@@ -411,6 +414,17 @@ A picture start on an uncommitted bank holds syn_ready low until the commit. A
 bank is released when the last beat of its picture has left every unit, and a
 write to a committed bank is refused and flagged. Tables therefore change once
 a picture, and a 22-macroblock slice needs no register traffic at all.
+
+The read-only ID register gives the block code, the release and the metal
+revision. Each revision bit is a kit tie cell in a wrapper of its own
+(pdec_tie), so the cells keep their names through synthesis as
+u_regs.u_metal_revision_N.g_cell.u_cell. The floorplan sets them and their
+nets dont_touch before the tie repair, which would otherwise replace them
+with ties named after their loads (flow/pre_floorplan.tcl). Note that the
+kit's TIEHIx1 and TIELOx1 differ in the active, gate and local-interconnect
+layers, not in metal alone. Swapping the cell in place is therefore a
+base-layer change, and a fix made in metal alone has to move the bit's net
+to the output of a TIEHI that is already placed.
 
 
 Clocks, resets and crossings

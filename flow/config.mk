@@ -52,7 +52,7 @@ export SPARE_MARGIN = 2
 export SPARE_HALO_X = $(MACRO_ROWS_HALO_X)
 export SPARE_HALO_Y = $(MACRO_ROWS_HALO_Y)
 # Tie cells of the metal revision in the RTL, each given a spare TIEHI
-export METAL_REVISION_BITS = 0
+export METAL_REVISION_BITS = 4
 
 # Timing repair, in ps
 # The flow repairs the slow and the fast corner in one session. Setup aims

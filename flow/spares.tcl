@@ -265,14 +265,24 @@ foreach site $sites {
 # Metal revision
 # Each of the RTL's METAL_REVISION_BITS tie cells (TIELO today) gets a spare
 # TIEHI beside it, so that a metal change can move the bit to the other
-# value without a base-layer change.
+# value without a base-layer change. A bit's cell is the one tie cell inside
+# its wrapper, u_regs.u_metal_revision_N, whose name may keep the netlist's
+# backslashes.
 set revision_bits $::env(METAL_REVISION_BITS)
 set partners 0
 for {set bit 0} {$bit < $revision_bits} {incr bit} {
-  set cell [$block findInst u_regs.u_metal_revision_$bit.u_cell]
-  if {$cell eq "NULL"} {
-    error "spares.tcl: no metal revision cell u_regs.u_metal_revision_$bit.u_cell"
+  set wrapper u_regs.u_metal_revision_$bit
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $wrapper.* [string map {\\ {}} [$inst getName]]]
+        && [string match TIE* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
   }
+  if {[llength $found] != 1} {
+    error "spares.tcl: [llength $found] tie cells in $wrapper, not one"
+  }
+  set cell [lindex $found 0]
   set partner [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_L] spare_metal_revision_${bit}_tiehi]
   lassign [$cell getLocation] x y
   $partner setLocation [expr {$x + [[$cell getMaster] getWidth]}] $y

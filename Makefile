@@ -280,9 +280,9 @@ SIGNOFF_CORES ?= 8
 # its own, three of them side by side.
 SIGNOFF_SCRIPT_JOBS := 3
 SIGNOFF_SCRIPTS := power-sources congestion-report views grade-check track-report liberty-check platform-check \
-	size-report scan-sim reset-sim harness \
-	grade-check-broken track-report-broken liberty-check-broken platform-check-broken scan-sim-broken reset-sim-broken \
-	harness-broken
+	size-report spare-map scan-sim reset-sim harness \
+	grade-check-broken track-report-broken liberty-check-broken platform-check-broken spare-map-broken scan-sim-broken \
+	reset-sim-broken harness-broken
 
 signoff: $(FLOW)/final.done $(GRADE_DESIGN)
 	rm -f $(BUILD)/signoff_scripts.failed

@@ -11,7 +11,7 @@ from collections import Counter
 
 SPARE = "spare_"
 REGISTER = re.compile(r"^(SDFH|DFF)")
-REVISION_CELL = "u_regs.u_metal_revision_{}.u_cell"
+REVISION_WRAPPER = "u_regs.u_metal_revision_{}."
 REVISION_PARTNER = "spare_metal_revision_{}_tiehi"
 # A partner stands beside its cell when their origins lie this close (um).
 BESIDE_UM = 2.0
@@ -141,11 +141,17 @@ def main(def_path, revision_bits, lef_paths):
     placed = {name: (master, x, y) for name, master, x, y, _ in components}
     misses = 0
     for bit in range(revision_bits):
-        cell, partner = REVISION_CELL.format(bit), REVISION_PARTNER.format(bit)
-        if cell not in placed or partner not in placed:
-            print(f"metal_revision_{bit} MISS: {cell if cell not in placed else partner} is not placed")
+        wrapper, partner = REVISION_WRAPPER.format(bit), REVISION_PARTNER.format(bit)
+        cells = [name for name, (master, _, _) in placed.items()
+                 if name.startswith(wrapper) and master.startswith("TIE")]
+        if len(cells) != 1 or partner not in placed:
+            if len(cells) != 1:
+                print(f"metal_revision_{bit} MISS: {len(cells)} tie cells in {wrapper.rstrip('.')}, not one")
+            else:
+                print(f"metal_revision_{bit} MISS: {partner} is not placed")
             misses += 1
             continue
+        cell = cells[0]
         (cell_master, cx, cy), (partner_master, px, py) = placed[cell], placed[partner]
         distance = math.hypot(px - cx, py - cy)
         state = "ok" if distance <= BESIDE_UM else "MISS"

@@ -622,7 +622,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   dict incr spare_kinds $master
   if {[regexp {^spare_(c[0-9]+)_} $name -> cluster]} {
-    dict set clusters $cluster 1
+    dict incr clusters $cluster
   }
   set box [$inst getBBox]
   if {$band_top ne "" && [$box yMin] < $band_top} {
@@ -659,7 +659,8 @@ if {[dict size $spare_kinds] == 0} {
   miss spares "no spare cells (spare_*)"
 } elseif {$spare_misses == 0} {
   set total [tcl::mathop::+ {*}[dict values $spare_kinds]]
-  pass spares "$total cells in [dict size $clusters] clusters, none in the south SRAM row's band, inputs tied low, outputs open"
+  set clustered [tcl::mathop::+ 0 {*}[dict values $clusters]]
+  pass spares "$total cells, $clustered of them in [dict size $clusters] clusters, none in the south SRAM row's band, inputs tied low, outputs open"
   pass spares "$spare_flops spare flops off the chains on clk, D, SI and SE tied low, QN open"
   pass spares "by kind: [join [lmap {kind count} [lsort -stride 2 -index 0 $spare_kinds] {string cat $count " " [regsub {_ASAP7_75t_L$} $kind {}]}] {, }]"
 }

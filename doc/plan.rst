@@ -638,9 +638,10 @@ Count
 ~~~~~
 
 We give 1.5% of the functional cells to spares. Counted when they are
-placed, just before detailed placement, pdec has 48,753 functional cells, and
-1.5% of that is 731, which we round to 46 clusters of 16 (736 cells). The
-spares take 87 um2, a quarter of a percent of the core, and their flops join
+placed, just before detailed placement, pdec has 48,892 functional cells, and
+1.5% of that is 733, which we round to 46 clusters of 16 (736 cells). With the
+four metal revision partners below they take 87 um2, a quarter of a percent
+of the core, and their flops join
 the clock tree. The size report holds its bar to the functional cells and
 lists the spares beside them by kind.
 
@@ -706,12 +707,24 @@ moved to its nearest edge:
   release 1.2 global route overflows 7 gcell edges at the SRAMs' pin faces
   (DR-12 of the design review, make congestion-report).
 
-The band holds 3,301 registers, a quarter of the block: the read FIFO and
+The band holds 3,403 registers, a quarter of the block: the read FIFO and
 decompressor to the west of the staging pair and the compressor and write
 FIFO to its east. A register there is measured from the nearest point on the
 band's edge, so their clusters line the band's north edge, and the farthest
-register in the band lies 49.8 um from a cluster. The same holds for the ten
-slice enables that stand between the top-line SRAMs, 40 to 54 um from a
-cluster. Every other register lies within 25 um of one, 17.4 um at worst in
+register in the band lies 48.7 um from a cluster. The same holds for the five
+slice enables that stand between the top-line SRAMs, up to 53.1 um from a
+cluster. Every other register lies within 25 um of one, 17.6 um at worst in
 the routed layout. make spare-map lists every cluster with its place and
 kinds, and make spare-picture rings them on the placed block.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Each bit of the ID register's metal revision comes from its own tie cell, in
+the wrappers u_regs.u_metal_revision_0 to 3 (a TIELO today, see Tables and
+banks). flow/spares.tcl puts a spare TIEHI beside each, named
+spare_metal_revision_N_tiehi, so that a metal change can flip a bit by moving
+its net from one cell to the other. It stops unless each wrapper holds exactly
+one tie cell. METAL_REVISION_BITS in flow/config.mk gives their number, and
+make spare-map checks that every partner stands within 2 um of its cell in the
+routed layout.

@@ -114,3 +114,54 @@ signoff --only slack               fail, hold at FF by 0.115 ps (above)
 
 Not run on this layout: the whole sign-off, the other view sessions and the
 Liberty check, the reset simulation, the chip harness and make ci.
+
+With the ID register
+--------------------
+
+Run spares-2 is the same flow with the ID register merged (b021947), so its
+synthesis differs from release 1.2 and its figures mix both changes. The
+placement put a spare TIEHI beside each of the four metal revision tie cells,
+0.32 to 0.86 um away in the routed layout (make spare-map).
+
+=====================================  ===========  ===========  ===========
+Figure                                 1.2          spares-1     spares-2
+=====================================  ===========  ===========  ===========
+worst placed class (other clk)         +12.5 ps     +13.6 ps     +70.1 ps
+port inputs at placement (ipm_ready)   +68.0 ps     +67.6 ps     +30.7 ps
+placed functional cells                49,062       49,062       49,205
+last global route overflow, tracks     140          118          115
+overflowing edges over the south row   7            7            5
+hold cells at global route             3,403        3,681        3,292
+functional cells after routing         53,711       53,893       53,706
+spare cells                            none         736          740
+final report, setup at SS              +69.9 ps     +59.0 ps     +75.3 ps
+final report, hold at FF               +6.1 ps      +6.5 ps      +6.0 ps
+sign-off setup, hold (--only slack)    +77.4, +5.3  +66.3, -0.1  +84.2, +5.5
+=====================================  ===========  ===========  ===========
+
+Every other class kept over 200 ps at placement but the port inputs, which
+lost 37 ps on the same path (ipm_ready into u_out) and still pass. The tree
+took all 92 spare flops again (12,617 clk sinks), and sign-off timing passed
+all 42 items::
+
+    PASS  slack        42 of 42 items passed, 584 s
+    figures: period_ns=1.111 setup_slack_ns=0.084227 hold_slack_ns=0.005474
+
+The checks on spares-2 gave what they gave on spares-1: the layout check
+passes (740 spare cells, 736 of them in 46 clusters) and its broken run
+fails, the placed netlist is equivalent to the RTL, the scan shift passes
+with 92 spare flops tied and off the chains and every broken copy fails, the
+size report passes with 53,706 functional cells (194 under the bar), and the
+shift view at FF holds 13,277 scan flops shifting and 92 spare flops tied.
+make spare-map passes, and spare-map-broken fails as it must on a copy
+without the first partner::
+
+    metal_revision_0 MISS: spare_metal_revision_0_tiehi is not placed
+
+runs/spare_map.txt is the cluster list of this layout.
+
+The hold miss of spares-1 did not come back here, but its cause stands: the
+flow's hold ECO judges ends by its own extraction, which on that layout read
+one port end more than 6 ps better than sign-off did, and the 1.2 layout met
+hold at FF by 5.3 ps only. A spare layout moves the clk tree (92 more sinks),
+so each later layout should be held to sign-off's slack check.

@@ -703,18 +703,22 @@ moved to its nearest edge:
 * the soft blockages over the top-line channels, which keep the channel
   mouths for the read registers and their wires;
 * the band of the south SRAM row, from the core's south edge to the top of
-  the staging SRAMs (y up to 48.96 um, across the whole core), where the
-  release 1.2 global route overflows 7 gcell edges at the SRAMs' pin faces
-  (DR-12 of the design review, make congestion-report).
+  the staging SRAMs (y up to 48.96 um) and from 10 um west of the pair to
+  10 um east of it (SPARE_BAND_SIDE), where the global route overflows at
+  the SRAMs' pin faces and over the SRAMs (DR-12 of the design review, make
+  congestion-report).
 
-The band holds 3,403 registers, a quarter of the block: the read FIFO and
-decompressor to the west of the staging pair and the compressor and write
-FIFO to its east. A register there is measured from the nearest point on the
-band's edge, so their clusters line the band's north edge, and the farthest
-register in the band lies 48.7 um from a cluster. The same holds for the five
-slice enables that stand between the top-line SRAMs, up to 53.1 um from a
-cluster. Every other register lies within 25 um of one, 17.6 um at worst in
-the routed layout. make spare-map lists every cluster with its place and
+The band stops 10 um beside the staging pair rather than running across the
+core, because the overflow edges in it lie at the pair's pin faces and over
+it (x = 82.6 to 129.4 um in the spares-2 layout, 82.6 to 149.3 um with the
+narrower band), while the read FIFO and decompressor
+to the west of the pair and the compressor and write FIFO to its east hold
+3,400 registers, a quarter of the block. Taken across the whole core, the
+band left those registers up to 48.7 um from a cluster. With the narrower
+band they keep clusters of their own, 20.8 um away at worst. The five slice
+enables that stand between the top-line SRAMs, in the channels, are 53.1 um
+from a cluster. Every other register lies within 25 um of one, 17.5 um at
+worst in the routed layout. make spare-map lists every cluster with its place and
 kinds, and make spare-picture rings them on the placed block.
 
 Metal revision

@@ -49,6 +49,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SPARE_SHARE = 1.5
 export SPARE_REACH = 25
 export SPARE_MARGIN = 2
+export SPARE_BAND_SIDE = 10
 export SPARE_HALO_X = $(MACRO_ROWS_HALO_X)
 export SPARE_HALO_Y = $(MACRO_ROWS_HALO_Y)
 # Tie cells of the metal revision in the RTL, each given a spare TIEHI
@@ -102,4 +103,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
 # margin is 6 ps.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/hold_eco.tcl
 export HOLD_ECO_MARGIN = 6
+# Paths from input ports read up to 6 ps less at sign-off's FF corner than
+# in the ECO's extraction (runs/spares.rst), so they aim for 12 ps.
+export HOLD_ECO_PORT_MARGIN = 12
 export HOLD_ECO_SETUP_ROOM = 20

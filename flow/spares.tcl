@@ -35,11 +35,16 @@ if {[llength $registers] == 0} {
 # Places a cluster may not take
 # A cluster keeps SPARE_MARGIN clear of the SRAM halos, the soft blockages
 # over the top-line channels, the core edge and the band of the south SRAM
-# row, whose global route overflows at the SRAM pin faces.
+# row. Global route overflows in that band at the SRAMs' pin faces and over
+# the SRAMs, so the band is kept clear from SPARE_BAND_SIDE west of the row
+# to as far east of it. Beside the band, the registers of the lower corners
+# keep clusters of their own.
 set margin [expr {round($::env(SPARE_MARGIN) * $dbu)}]
 set halo_x [expr {round($::env(SPARE_HALO_X) * $dbu) + $margin}]
 set halo_y [expr {round($::env(SPARE_HALO_Y) * $dbu) + $margin}]
 set band_top ""
+set band_west ""
+set band_east ""
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -47,14 +52,24 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend spare::exclusions [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
     [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-  if {[$box yMin] == [$core yMin] && ($band_top eq "" || [$box yMax] > $band_top)} {
-    set band_top [$box yMax]
+  if {[$box yMin] == [$core yMin]} {
+    if {$band_top eq "" || [$box yMax] > $band_top} {
+      set band_top [$box yMax]
+    }
+    if {$band_west eq "" || [$box xMin] < $band_west} {
+      set band_west [$box xMin]
+    }
+    if {$band_east eq "" || [$box xMax] > $band_east} {
+      set band_east [$box xMax]
+    }
   }
 }
 if {$band_top eq ""} {
   error "spares.tcl: no SRAM stands on the core's south edge"
 }
-lappend spare::exclusions [list [$core xMin] [$core yMin] [$core xMax] [expr {$band_top + $margin}]]
+set band_side [expr {round($::env(SPARE_BAND_SIDE) * $dbu)}]
+lappend spare::exclusions [list [expr {$band_west - $band_side}] [$core yMin] \
+  [expr {$band_east + $band_side}] [expr {$band_top + $margin}]]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend spare::exclusions [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \

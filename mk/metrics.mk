@@ -29,19 +29,20 @@ hold-spread: $(FLOW)/final.done
 # registers, and the spare tie beside each metal revision cell. The broken
 # run takes the first partner out of a copy of the DEF and must fail.
 METAL_REVISION_BITS := $(shell sed -n 's/^export METAL_REVISION_BITS *= *//p' flow/config.mk)
+SPARE_BAND_SIDE := $(shell sed -n 's/^export SPARE_BAND_SIDE *= *//p' flow/config.mk)
 SRAM_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,$(shell grep -o '[[:alnum:]_]*\.lef' flow/config.mk))
 
 .PHONY: spare-map spare-map-broken
 
 spare-map: $(FLOW)/final.done
 	@mkdir -p $(BUILD)/metrics
-	python3 scripts/spare_map.py $(RESULTS)/6_final.def $(METAL_REVISION_BITS) $(SRAM_LEFS) \
+	python3 scripts/spare_map.py $(RESULTS)/6_final.def $(METAL_REVISION_BITS) $(SPARE_BAND_SIDE) $(SRAM_LEFS) \
 		| tee $(BUILD)/metrics/spare_map.txt
 
 spare-map-broken: spare-map
 	@test -n "$(METAL_REVISION_BITS)" && test "$(METAL_REVISION_BITS)" -gt 0 || \
 		{ echo "METAL_REVISION_BITS is not set in flow/config.mk"; exit 1; }
 	grep -v ' spare_metal_revision_0_tiehi ' $(RESULTS)/6_final.def > $(BUILD)/metrics/spare_map_broken.def
-	! python3 scripts/spare_map.py $(BUILD)/metrics/spare_map_broken.def $(METAL_REVISION_BITS) $(SRAM_LEFS) \
+	! python3 scripts/spare_map.py $(BUILD)/metrics/spare_map_broken.def $(METAL_REVISION_BITS) $(SPARE_BAND_SIDE) $(SRAM_LEFS) \
 		> $(BUILD)/metrics/spare_map_broken.txt
 	grep '^metal_revision_0 MISS' $(BUILD)/metrics/spare_map_broken.txt

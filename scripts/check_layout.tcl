@@ -596,12 +596,29 @@ proc open_output {iterm} {
   expr {[llength [$net getBTerms]] == 0}
 }
 
+# The south SRAM row's band runs from SPARE_BAND_SIDE west of the row to as
+# far east of it (flow/spares.tcl).
 set band_top ""
+set band_west ""
+set band_east ""
 foreach inst $stage_srams {
   set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin] && ($band_top eq "" || [$box yMax] > $band_top)} {
-    set band_top [$box yMax]
+  if {[$box yMin] == [$core yMin]} {
+    if {$band_top eq "" || [$box yMax] > $band_top} {
+      set band_top [$box yMax]
+    }
+    if {$band_west eq "" || [$box xMin] < $band_west} {
+      set band_west [$box xMin]
+    }
+    if {$band_east eq "" || [$box xMax] > $band_east} {
+      set band_east [$box xMax]
+    }
   }
+}
+if {$band_top ne ""} {
+  set band_side [expr {round($::env(SPARE_BAND_SIDE) * [$block getDbUnitsPerMicron])}]
+  set band_west [expr {$band_west - $band_side}]
+  set band_east [expr {$band_east + $band_side}]
 }
 set spare_kinds [dict create]
 set clusters [dict create]
@@ -625,8 +642,8 @@ foreach inst [$block getInsts] {
     dict incr clusters $cluster
   }
   set box [$inst getBBox]
-  if {$band_top ne "" && [$box yMin] < $band_top} {
-    spare_miss "$name stands in the band of the south SRAM row (below y = [um $band_top])"
+  if {$band_top ne "" && [$box yMin] < $band_top && [$box xMax] > $band_west && [$box xMin] < $band_east} {
+    spare_miss "$name stands in the band of the south SRAM row (below y = [um $band_top], x [um $band_west] to [um $band_east])"
   }
   foreach mterm [scan::signal_mterms [$inst getMaster] INPUT] {
     set iterm [$inst findITerm [$mterm getName]]

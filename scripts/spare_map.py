@@ -2,7 +2,7 @@
 """Spare clusters of a layout: place and kinds of each, reach to the registers,
 and the spare tie beside each metal revision cell.
 
-usage: spare_map.py DEF METAL_REVISION_BITS MACRO_LEF...
+usage: spare_map.py DEF METAL_REVISION_BITS BAND_SIDE_UM MACRO_LEF...
 """
 import math
 import re
@@ -60,13 +60,17 @@ def read_def(path):
     return components
 
 
-def main(def_path, revision_bits, lef_paths):
+def main(def_path, revision_bits, band_side, lef_paths):
     sizes = macro_sizes(lef_paths)
     components = read_def(def_path)
     try:
         revision_bits = int(revision_bits)
     except ValueError:
         fail(f"METAL_REVISION_BITS is {revision_bits!r}, not a number")
+    try:
+        band_side = float(band_side)
+    except ValueError:
+        fail(f"SPARE_BAND_SIDE is {band_side!r}, not a number")
 
     # Bands of the SRAM rows, from the lowest to the highest edge of a row's
     # SRAMs, as scripts/congestion_macros.py takes them
@@ -80,6 +84,9 @@ def main(def_path, revision_bits, lef_paths):
         else:
             bands.append((low, high))
     band_top = bands[0][1]
+    south = [box for box in srams if box[1] < band_top]
+    band_west = min(box[0] for box in south) - band_side
+    band_east = max(box[2] for box in south) + band_side
 
     # Clusters
     clusters = {}
@@ -106,7 +113,7 @@ def main(def_path, revision_bits, lef_paths):
         x = sum(cell[1] for cell in cells) / len(cells)
         y = sum(cell[2] for cell in cells) / len(cells)
         centres[cluster] = (x, y)
-        in_band += any(cell[2] < band_top for cell in cells)
+        in_band += any(cell[2] < band_top and band_west < cell[1] < band_east for cell in cells)
         count = Counter(master.removesuffix("_ASAP7_75t_L") for master, _, _ in cells)
         kinds.update(count)
         listed = " ".join(f"{master}:{number}" for master, number in sorted(count.items()))
@@ -117,7 +124,8 @@ def main(def_path, revision_bits, lef_paths):
     print(f"spare_cells_in_clusters {total}")
     for master, number in sorted(kinds.items()):
         print(f"spare_cells_{master} {number}")
-    print(f"spare_clusters_in_band {in_band} (band of the south SRAM row, y below {band_top:.2f} um)")
+    print(f"spare_clusters_in_band {in_band} (band of the south SRAM row, y below {band_top:.2f} um, "
+          f"x {band_west:.2f} to {band_east:.2f} um)")
 
     # Reach from every register to the nearest cluster centre, apart for
     # the registers that stand in an SRAM row's band
@@ -167,6 +175,6 @@ def main(def_path, revision_bits, lef_paths):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 4:
+    if len(sys.argv) < 5:
         sys.exit(__doc__.strip())
-    main(sys.argv[1], sys.argv[2], sys.argv[3:])
+    main(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:])

@@ -14,13 +14,29 @@ foreach corner {slow fast} {
 }
 
 # Ends short of the margin, with the delay they lack
+# Paths from an input port read up to 6 ps less hold at sign-off's FF corner
+# than here (scan_in to the first flop of a chain, syn_data to the intake),
+# so their ends aim for HOLD_ECO_PORT_MARGIN.
 set margin $::env(HOLD_ECO_MARGIN)
+set port_margin $::env(HOLD_ECO_PORT_MARGIN)
 set ends {}
+set pins {}
+foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs] -slack_max $port_margin \
+    -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  lappend ends [list $pin [get_property $path slack] $port_margin]
+  lappend pins [get_full_name $pin]
+}
+set from_ports [llength $ends]
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
     -group_path_count 10000 -endpoint_path_count 1] {
-  lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  set pin [get_property $path endpoint]
+  if {[get_full_name $pin] in $pins} {
+    continue
+  }
+  lappend ends [list $pin [get_property $path slack] $margin]
 }
-puts "Hold ECO: [llength $ends] ends under $margin ps"
+puts "Hold ECO: [llength $ends] ends under their margin, $from_ports of them from input ports under $port_margin ps"
 
 # Each HB4xp67 gives about 35 ps at the fast corner and costs at most 80 ps
 # at the slow one, which the end's setup slack must cover with
@@ -31,8 +47,8 @@ set added 0
 if {[llength $ends]} {
   global_route -start_incremental
   foreach end $ends {
-    lassign $end pin slack
-    set count [expr {int(ceil(($margin - $slack) / 35.0))}]
+    lassign $end pin slack aim
+    set count [expr {int(ceil(($aim - $slack) / 35.0))}]
     set setup [get_property $pin slack_max]
     if {$setup < $count * 80.0 + $::env(HOLD_ECO_SETUP_ROOM)} {
       puts [format "  %s: hold %.1f ps, setup %.1f ps leaves no room" [get_full_name $pin] $slack $setup]

@@ -278,9 +278,8 @@ module pdec_regs
   end
 
   // Metal revision
-  // Each bit comes from a tie cell of its own, so a metal-only fix can swap
-  // TIELO for TIEHI in place and mark the new revision without touching the
-  // base layers.
+  // Each bit comes from a tie cell of its own, which keeps its name through
+  // synthesis and layout, so that a later revision can find the bit's net.
   logic [3:0] metal_revision;
 
   pdec_tie #(.VALUE(1'b0)) u_metal_revision_0 (

@@ -39,8 +39,9 @@ SDC_FILES := constraints/pdec.sdc constraints/pdec_scan.sdc
 FLOORPLAN_MK ?= $(CURDIR)/flow/floorplan.mk
 
 # Every layout script and setting counts for the floorplan, since the hooks
-# source helpers of their own.
-LAYOUT_SCRIPTS := $(filter-out flow/derive_platform.tcl,$(wildcard flow/*.tcl flow/*.mk))
+# source helpers of their own. The ECO's sessions start from the final DEF
+# and count for the ECO alone.
+LAYOUT_SCRIPTS := $(filter-out flow/derive_platform.tcl flow/eco_%.tcl,$(wildcard flow/*.tcl flow/*.mk))
 LAYOUT_CONFIG := $(CURDIR)/flow/config.mk
 LAYOUT_VARIABLES := BUILD_DIR=$(BUILD_DIR) FLOORPLAN_MK=$(FLOORPLAN_MK)
 LAYOUT_STEP = $(call layout,$(LAYOUT_CONFIG),$(abspath $(FLOW)),$(LAYOUT_VARIABLES) $(1))

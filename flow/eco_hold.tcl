@@ -27,10 +27,15 @@ if {[info exists ::env(ECO_ENDS_IN)]} {
   set input [open $::env(ECO_ENDS_IN)]
   gets $input
   while {[gets $input line] >= 0} {
-    set pin [get_pins -quiet [lindex [split $line "\t"] 0]]
-    if {[llength $pin]} {
-      lappend ends $pin
+    set name [lindex [split $line "\t"] 0]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
     }
+    if {![llength $pin]} {
+      error "eco_hold.tcl: the base has no end $name"
+    }
+    lappend ends $pin
   }
   close $input
 } else {

@@ -3,7 +3,7 @@
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_PYTHON := PYTHONDONTWRITEBYTECODE=1 $(or $(PYTHON_EXE),python3)
-VIEW_VARIABLES = LOG_DIR=$(BUILD_DIR)/views/logs VIEW_DIR=$(BUILD_DIR)/views
+VIEW_VARIABLES = LOG_DIR=$(abspath $(VIEWS))/logs VIEW_DIR=$(abspath $(VIEWS))
 
 VIEW_CORNER_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).lib)
 VIEW_SHIFT_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib)

@@ -153,9 +153,17 @@ detailed_route -output_drc $::env(ECO_DRC_REPORT) \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -verbose 1
 
+# A report that holds anything but counts no violation is not read as clean.
 set report [open $::env(ECO_DRC_REPORT)]
-set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
+set text [read $report]
 close $report
+set violations [llength [regexp -all -inline -line {^\s*violation type:} $text]]
+if {!$violations && [string trim $text] ne ""} {
+  error "eco_route.tcl: $::env(ECO_DRC_REPORT) is not empty but names no violation"
+}
 puts "eco_route_drc_violations $violations"
 
 write_def $::env(ECO_ROUTED_DEF)
+if {$violations} {
+  error "eco_route.tcl: the route of the touched nets has $violations violations ($::env(ECO_DRC_REPORT))"
+}

@@ -50,7 +50,7 @@ LAYOUT_SCRIPT = $(call layout,$(LAYOUT_CONFIG),$(abspath $(FLOW)),$(LAYOUT_VARIA
 # Rules of the hand-off views, gate-level simulations and own reports
 include $(wildcard mk/*.mk)
 
-.PHONY: platform synth floorplan place classes cts route final equivalence early bench lanes layout-check picture routed-picture ci ci-layout-bench ci-lanes-coverage ci-layout ci-bench ci-coverage ci-mutants power-sources congestion-report signoff clean FORCE
+.PHONY: platform synth floorplan place classes cts route final equivalence early bench lanes layout-check layout-check-broken picture routed-picture spare-picture ci ci-layout-bench ci-lanes-coverage ci-layout ci-bench ci-coverage ci-mutants power-sources congestion-report signoff clean FORCE
 
 # Content keys
 # A stage runs again only when the content of its inputs changes. Each key
@@ -201,6 +201,16 @@ layout-check: $(FLOW)/place.done
 	@test -f $(LAYOUT_CHECK) || { echo "layout check $(LAYOUT_CHECK) is missing"; exit 1; }
 	$(call LAYOUT_SCRIPT,$(LAYOUT_CHECK),3_check_layout)
 
+# A chain list that leaves out one functional flop (chain 6, place 200) must
+# fail the check with that flop on no chain, though spare flops stay off the
+# chains too.
+layout-check-broken: layout-check
+	awk -F'\t' -v OFS='\t' '$$1 == 6 && $$3 == 200 {next} $$1 == 6 && $$3 > 200 {$$3--} {print}' \
+		$(RESULTS)/scan_chains.tsv > $(FLOW)/scan_chains_broken.tsv
+	! $(call LAYOUT_SCRIPT,$(LAYOUT_CHECK),3_check_layout_broken,SCAN_CHAINS=$(abspath $(FLOW))/scan_chains_broken.tsv) \
+		> $(FLOW)/check_layout_broken.log
+	grep -E '^MISS chains: .* is on no chain' $(FLOW)/check_layout_broken.log
+
 # The DR-1 and DR-9 runs at 2 and 4 strength lanes; the default build has 8
 lanes:
 	scripts/bench_lanes.sh $(BUILD)/lanes
@@ -217,6 +227,10 @@ picture: $(FLOW)/place.done
 
 routed-picture: $(FLOW)/final.done
 	$(call draw,$(RESULTS)/6_final.def,doc/pdec_routed.png,$(FLOW)/routed_picture.log)
+
+# The placed block with each spare cluster ringed
+spare-picture: $(FLOW)/place.done
+	PICTURE_SPARES=1 $(call draw,$(FLOW)/3_place.def,doc/pdec_spares.png,$(FLOW)/spare_picture.log)
 
 # Continuous integration
 # Three jobs run side by side on 14 threads in all: the layout then the
@@ -236,7 +250,7 @@ ci-lanes-coverage: lanes .WAIT ci-coverage
 
 # The flow's own make calls must not run in parallel.
 ci-layout: $(BUILD)/platform/done
-	time $(MAKE) --no-print-directory -j 1 place equivalence layout-check early
+	time $(MAKE) --no-print-directory -j 1 place equivalence layout-check layout-check-broken early
 
 ci-bench: $(BUILD)/platform/done $(GRADE_DESIGN)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(CI_CHECK_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci/bench

@@ -120,8 +120,9 @@ proc free_spares {} {
   return $spares
 }
 
+# Names go out as the DEF has them without escapes, like the logic edits.
 proc json_string {text} {
-  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+  return "\"[string map {\" \\\"} [string map {\\ ""} $text]]\""
 }
 
 set spares [free_spares]

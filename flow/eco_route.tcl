@@ -37,8 +37,18 @@ proc touch {net} {
   dict set touched [$net getName] $net
 }
 
+# The edit list names instances and nets as the DEF does without escapes,
+# where the database may keep the DEF's escaped brackets.
+proc find_named {kind name} {
+  set found [[ord::get_db_block] find$kind $name]
+  if {$found eq "NULL"} {
+    set found [[ord::get_db_block] find$kind [string map {[ \\[ ] \\]} $name]]
+  }
+  return $found
+}
+
 proc edited_iterm {inst_name pin} {
-  set inst [[ord::get_db_block] findInst $inst_name]
+  set inst [find_named Inst $inst_name]
   if {$inst eq "NULL"} {
     error "eco_route.tcl: no instance $inst_name"
   }
@@ -61,7 +71,7 @@ foreach line [split [read $edits] "\n"] {
   switch [lindex $fields 0] {
     net {
       set name [lindex $fields 1]
-      if {[$block findNet $name] ne "NULL"} {
+      if {[find_named Net $name] ne "NULL"} {
         error "eco_route.tcl: new net $name already exists"
       }
       odb::dbNet_create $block $name
@@ -70,7 +80,7 @@ foreach line [split [read $edits] "\n"] {
     connect {
       lassign $fields - inst_name pin net_name
       set iterm [edited_iterm $inst_name $pin]
-      set net [$block findNet $net_name]
+      set net [find_named Net $net_name]
       if {$net eq "NULL"} {
         error "eco_route.tcl: no net $net_name for $inst_name/$pin"
       }

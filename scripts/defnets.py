@@ -16,7 +16,7 @@ def read(path):
 
 
 def read_names(path):
-    names = [line.strip() for line in read(path).splitlines() if line.strip()]
+    names = [unescape(line.strip()) for line in read(path).splitlines() if line.strip()]
     if not names:
         raise Unreadable(f"{path} names no net")
     return set(names)

@@ -11,7 +11,7 @@ ECO_VARIANT ?= eco
 ECO_BASE := $(FLOW)/results/asap7/$(TOP)/base
 ECO_RESULTS := $(FLOW)/results/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_VIEWS := $(ECO)/views
-ECO_SCRIPTS := flow/eco_route.tcl flow/eco_database.tcl flow/eco_hold.tcl flow/reserved_tracks.tcl \
+ECO_ROUTE_SCRIPTS := flow/eco_route.tcl flow/eco_database.tcl flow/eco_hold.tcl flow/reserved_tracks.tcl \
 	scripts/eco_edits.py scripts/eco_splice.py scripts/defnets.py
 ECO_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 
@@ -78,7 +78,7 @@ endef
 # report and GDS follow on the ECO's variant.
 eco-route: $(ECO_ROUTE)/done
 
-$(ECO_ROUTE)/pass1/done: $(FLOW)/final.done $(ECO_EDITS) $(ECO_SCRIPTS) | eco-fingerprint-check
+$(ECO_ROUTE)/pass1/done: $(FLOW)/final.done $(ECO_EDITS) $(ECO_ROUTE_SCRIPTS) | eco-fingerprint-check
 	rm -rf $(ECO_ROUTE) $(ECO_RESULTS) $(FLOW)/logs/asap7/$(TOP)/$(ECO_VARIANT) $(FLOW)/reports/asap7/$(TOP)/$(ECO_VARIANT)
 	$(call eco_pass,pass1,$(ECO_EDITS))
 	$(call eco_timing,$(ECO_VARIANT),6_1_fill.odb,6_1_fill.sdc,pass1,\

@@ -91,6 +91,7 @@ $(ECO_ROUTE)/pass2/done: $(ECO_ROUTE)/pass1/done
 	touch $@
 
 $(ECO_ROUTE)/done: $(ECO_ROUTE)/pass1/done
+	test -s $(ECO_ROUTE)/hold_edits.json
 	if grep -q '"inst"' $(ECO_ROUTE)/hold_edits.json; then \
 		$(MAKE) --no-print-directory $(ECO_ROUTE)/pass2/done && ln -sfn pass2 $(ECO_ROUTE)/final; \
 	else \

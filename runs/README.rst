@@ -22,6 +22,7 @@ Each record below gives the cause and the fix.
 * views.rst: the hand-off views and their checks
 * release.rst: the closing sign-off run of the release layout
 * harness.rst: the chip harness on the hand-off views, at R0 and MY
+* eco.rst: the metal-only ECO stage rehearsed on release 1.2 and on the spare base
 
 Time of make ci
 ---------------

@@ -60,3 +60,5 @@ ci-12,d9a2ad7,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME: ex
 ci-13,33d9634,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: exit 0 in 53 min 59 s; layout 6 min 10 s; bench 564 s; mutants 1352 s; lanes 26 min (two serial Verilator builds); coverage 1610 s after them
 lead-150,aab6a5d (SRAM_CLOCK_LEAD=150 on the command line),global route,8,63.1,0.0,-10.5,140,,,53703,900 MHz with a 150 ps SRAM clock lead: the same SRAM feeds and the same layout as the 120 ps lead (runs/speed_grade.rst); flow figures at global route before the hold ECO; not signed off
 shift-1,9a4b313,final,8,137.1,0.0,5.1,,0,,53156,close-3's 800 MHz layout rebuilt with the scan flops' CLK to D checks disabled in shift mode: Liberty check passes both modes (largest 1.37 ps; shift models were up to 7.67 ps over); sign-off timing alone passes 8 of 8 (runs/views.rst)
+eco-r1,5be5071,ECO,8,69.9,0.0,6.1,,0,,,ECO rehearsal on the release 1.2 base: two gate inputs moved (eco/rehearsal_edits.json); 4 nets touched and rerouted; no clock net changed; make eco 2 min 33 s; figures from the ECO's views (runs/eco.rst)
+eco-s1,658288c,ECO,8,59.0,0.0,-1.6,,0,,,ECO rehearsal on the spare base: spare_c05_nand2_0 between two nets (eco/spare_edits.json); 5 nets touched and rerouted; no clock net changed; FF hold -1.6 ps is the spare base's own; make eco 3 min 1 s (runs/eco.rst)

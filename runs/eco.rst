@@ -3,7 +3,7 @@ Metal-only ECO rehearsals
 
 We rehearsed the physical half of the ECO stage before the logic half had an
 edit list: first on the release 1.2 base with two hand-made reconnections,
-then on the base with spare cells (branch spares, merged at 81b574d) with a
+then on the base with spare cells (branch spares at 8ed3bde, merged in 81b574d) with a
 spare NAND2 put between two nets. Every run used four threads.
 
 Why the other nets are held

@@ -13,7 +13,10 @@ endef
 # both written without the scan outputs, in functional mode. Registers are
 # free, so the spare flop that holds a new register pairs by function.
 # $(call eco_equivalence,DIR,KIT_LIBERTY_DIR)
+ECO_EQUIVALENCE_INPUTS := tools/eco.mk tools/eqcheck_eco.yaml
+
 define eco_equivalence
 sed -e 's|@LIBERTY@|$(2)|g' tools/eqcheck_eco.yaml > $(1)/job.yaml
 cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+grep -h "Verdict" $(1)/eqcheck.log
 endef

@@ -64,12 +64,11 @@ ECO_APPLY = python3 scripts/eco_patch.py apply --liberty $(ECO_LIBERTY) --base-d
 
 eco-check: $(ECO)/check/done
 
-$(ECO)/check/done: $(ECO)/edits.json tools/eco.mk tools/eqcheck_eco.yaml
+$(ECO)/check/done: $(ECO)/edits.json $(ECO_EQUIVALENCE_INPUTS)
 	rm -rf $(ECO)/check && mkdir -p $(ECO)/check/in
 	$(ECO_APPLY) --edits $< --registers $(ECO)/spare_registers.json \
 		--golden $(ECO)/check/in/golden.v --out $(ECO)/check/in/patched.v | tee $(ECO)/check/apply.log
 	$(call eco_equivalence,$(ECO)/check,$(ECO_LIBERTY))
-	grep -h "Verdict" $(ECO)/check/eqcheck.log
 	touch $@
 
 # Broken runs: a spare list without the flop kind must stop the edit list,

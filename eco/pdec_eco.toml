@@ -56,6 +56,11 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
+# The metal revision's tie cells take the project's own model in every
+# simulation, in place of the one made from Liberty.
+[sim]
+models = ["rtl/models/pdec_tie_cells.sv"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -2,7 +2,7 @@
 
 # The same session times the base on the ECO's ends (ECO_ENDS_IN), for the
 # before and after figures. Hold is repaired only by reconnection: a free
-# spare HB*xp67 cell goes in front of a changed end that misses
+# spare HB4xp67 cell goes in front of a changed end that misses
 # HOLD_ECO_MARGIN, and the session writes that as an edit list of its own,
 # which the route session applies after the logic edits.
 source $::env(SCRIPTS_DIR)/load.tcl

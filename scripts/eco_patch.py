@@ -797,7 +797,6 @@ def implement(arguments):
     targets = {item["output"]: item for item in document["targets"]}
     anchor = centroid(list(places.values()) + [tuple(t["place"]) for t in targets.values() if t.get("place")])
 
-    # Spare flops for new registers, nearest the logic that they join
     new_nets = []
 
     def new_net():
@@ -805,44 +804,35 @@ def implement(arguments):
         new_nets.append(name)
         return name
 
-    connections = []
-    disconnections = []
-    flops = {}
-    for output, target in sorted(targets.items()):
-        if target["instance"] is None:
-            flop = take(lambda master: master.startswith("SDFH"), "SDFH (flop)", anchor)
-            flops[target["register"]] = flop
-            target["spare"] = flop
-            target["place"] = spares[flop][1:]
-
-    # Nets of the mapped logic
+    # Nets of the mapped logic. A new register's output is its spare's QN.
     physical = {}
-    for port, item in inputs.items():
+    flop_outputs = {}
+    for port, item in sorted(inputs.items()):
         if item["kind"] == "net":
             physical[port] = item["name"]
         else:
-            flop = flops.get(item["name"])
-            if flop is None:
-                raise EcoError(f"the cone reads new register {item['name']}, which has no spare flop")
-            net = new_net()
-            physical[port] = net
-            connections.append({"inst": flop, "pin": "QN", "net": net})
-            places[net] = spares[flop][1:]
+            physical[port] = new_net()
+            flop_outputs[item["name"]] = port
     drivers = {}
+    readers = {}
     for instance, (master, pins) in mapped.cells.items():
         if master not in models or models[master].kind != "comb":
             raise EcoError(f"the mapped logic uses {master}, which is no spare logic kind")
         for pin, net in pins.items():
+            if net.startswith("1'b"):
+                raise EcoError(f"mapped gate {instance} has a constant on pin {pin}")
             if pin in models[master].cell.outputs:
                 drivers[net] = instance
+            else:
+                readers.setdefault(net, []).append(instance)
     for instance, (master, pins) in sorted(mapped.cells.items()):
         for pin, net in pins.items():
-            if net not in physical and net not in inputs and not net.startswith("1'b"):
-                if net in mapped.aliases:
-                    continue
+            if net not in physical and net not in mapped.aliases:
                 physical[net] = new_net()
 
-    # Place the gates in order, each nearest the nets that it joins
+    # Spares: a first choice in order from the inputs, then two rounds in
+    # which each cell moves to the free spare nearest everything that it
+    # joins, drivers and loads alike.
     order = []
     done = set()
 
@@ -858,20 +848,81 @@ def implement(arguments):
 
     for instance in sorted(mapped.cells):
         visit(instance)
-    gates = {}
-    target_places = {output: tuple(target["place"]) for output, target in targets.items() if target.get("place")}
+    flop_targets = {output: target for output, target in targets.items() if target["instance"] is None}
+    chosen = {}
+
+    def place_of(item):
+        if item in chosen:
+            return spares[chosen[item]][1:]
+        return None
+
+    def net_places(net, skip):
+        found = []
+        if net in drivers and drivers[net] != skip:
+            found.append(place_of(drivers[net]))
+        elif physical.get(net) in places:
+            found.append(places[physical[net]])
+        for register, port in flop_outputs.items():
+            if port == net and ("flop", register) != skip:
+                found.append(place_of(("flop", register)))
+        for reader in readers.get(net, []):
+            if reader != skip:
+                found.append(place_of(reader))
+        source = {mapped.aliases.get(output, output): output for output in targets}
+        if net in source:
+            target = targets[source[net]]
+            if target["instance"] is None:
+                if ("flop", target["register"]) != skip:
+                    found.append(place_of(("flop", target["register"])))
+            elif target.get("place"):
+                found.append(tuple(target["place"]))
+        return found
+
+    def near_cell(instance):
+        master, pins = mapped.cells[instance]
+        found = []
+        for net in pins.values():
+            found += net_places(net, instance)
+        return centroid(found) or anchor
+
+    def near_flop(register):
+        key = ("flop", register)
+        found = []
+        port = flop_outputs.get(register)
+        if port:
+            found += net_places(port, key)
+        for output, target in flop_targets.items():
+            if target["register"] == register:
+                found += net_places(mapped.aliases.get(output, output), key)
+        return centroid(found) or anchor
+
+    flop_kind = (lambda master: master.startswith("SDFH"), "SDFH (flop)")
+    for output, target in sorted(flop_targets.items()):
+        chosen[("flop", target["register"])] = take(*flop_kind, anchor)
+    for instance in order:
+        master = mapped.cells[instance][0]
+        chosen[instance] = take(lambda kind, master=master: kind == master, master, near_cell(instance))
+    for _ in range(2):
+        for item in [("flop", target["register"]) for target in flop_targets.values()] + order:
+            del used[chosen.pop(item)]
+            if isinstance(item, tuple):
+                chosen[item] = take(*flop_kind, near_flop(item[1]))
+            else:
+                master = mapped.cells[item][0]
+                chosen[item] = take(lambda kind, master=master: kind == master, master, near_cell(item))
+
+    connections = []
+    disconnections = []
+    for register, port in sorted(flop_outputs.items()):
+        if ("flop", register) not in chosen:
+            raise EcoError(f"the cone reads new register {register}, which has no spare flop")
+        connections.append({"inst": chosen[("flop", register)], "pin": "QN", "net": physical[port]})
+    for output, target in flop_targets.items():
+        target["spare"] = chosen[("flop", target["register"])]
     for instance in order:
         master, pins = mapped.cells[instance]
-        near = [places.get(physical.get(net)) for net in pins.values()]
-        near += [target_places.get(net) for net in pins.values()]
-        spare = take(lambda kind, master=master: kind == master, master, centroid(near) or anchor)
-        gates[instance] = spare
         for pin, net in sorted(pins.items()):
-            if net.startswith("1'b"):
-                raise EcoError(f"mapped gate {instance} has a constant on pin {pin}")
-            connections.append({"inst": spare, "pin": pin, "net": physical[net]})
-            if pin in models[master].cell.outputs:
-                places[physical[net]] = spares[spare][1:]
+            connections.append({"inst": chosen[instance], "pin": pin, "net": physical[net]})
 
     # Register data pins
     for output, target in sorted(targets.items()):

@@ -1,17 +1,9 @@
 #!/usr/bin/env python3
-"""Metal-only functional ECO: from two synthesized netlists to an edit list
-on the routed base.
+"""Edit list of a metal-only ECO on the routed base.
 
     eco_patch.py plan --liberty DIR --base-synth V --new-synth V --base-def DEF --out DIR
-    eco_patch.py implement --plan DIR/plan.json --mapped V --spares TSV --edits JSON --report TXT
-    eco_patch.py apply --liberty DIR --base-def DEF --edits JSON --new-synth V --out V
-
-plan finds the registers whose next state differs between the base's and
-the new synthesis, cuts the new cones at nets that the routed base already
-carries and writes the missing logic as a small module for synthesis onto
-the spare kinds. implement places that logic on free spares and writes the
-edit list. apply carries the edit list out on the base's netlist, writes it
-as Verilog and compares it with the new synthesis by random simulation.
+    eco_patch.py implement --liberty DIR --plan JSON --mapped V --spares TSV --edits JSON --report TXT --registers JSON
+    eco_patch.py apply --liberty DIR --base-def DEF --plan JSON --edits JSON --registers JSON --new-synth V --golden V --out V
 """
 import argparse
 import glob
@@ -271,13 +263,11 @@ def truth_table(keys):
     leaves = {}
     for index, key in enumerate(keys):
         block = 1 << index
-        pattern = ((1 << block) - 1) << block
-        period = block * 2
-        word = 0
-        position = 0
-        while position < size:
-            word |= pattern << position
-            position += period
+        word = ((1 << block) - 1) << block
+        length = block * 2
+        while length < size:
+            word |= word << length
+            length *= 2
         leaves[key] = word & mask
     return leaves, mask
 
@@ -318,6 +308,8 @@ def plan(arguments):
         partner = f"{prefix}metal_revision_{match.group('bit')}_{'tiehi' if value else 'tielo'}"
         if partner not in routed.cells:
             raise EcoError(f"no partner tie cell {partner} beside {instance} in the routed base")
+        if routed.cells[partner][1]:
+            raise EcoError(f"partner tie cell {partner} is already connected")
         old_pin = "H" if routed.cells[instance][0].startswith("TIEHI") else "L"
         new_pin = "H" if value else "L"
         net = routed.cells[instance][1].get(old_pin)
@@ -1056,11 +1048,9 @@ def apply(arguments):
     registers = json.loads(Path(arguments.registers).read_text())
     plan_document = json.loads(Path(arguments.plan).read_text())
     prefix = arguments.spare_prefix
-    masters = {master for master, connections in routed.cells.values()}
-    masters |= {master for master, _ in new_synth.cells.values()}
-    cells = read_liberty(liberty_files(arguments.liberty), {m for m in masters if m in routed.masters() and any(
-        c for mm, c in routed.cells.values() if mm == m) or m in new_synth.masters()} | {
-        routed.cells[item["inst"]][0] for item in edits["connections"] if item["inst"] in routed.cells})
+    edited = {routed.cells[item["inst"]][0] for item in edits["connections"] if item["inst"] in routed.cells}
+    wanted = {master for netlist in (routed, new_synth) for master, connections in netlist.cells.values() if connections}
+    cells = read_liberty(liberty_files(arguments.liberty), wanted | edited)
     models = {name: Model(cell) for name, cell in cells.items()}
 
     new_nets = set(edits["new_nets"])

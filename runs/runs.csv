@@ -61,3 +61,4 @@ ci-13,33d9634,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME and
 lead-150,aab6a5d (SRAM_CLOCK_LEAD=150 on the command line),global route,8,63.1,0.0,-10.5,140,,,53703,900 MHz with a 150 ps SRAM clock lead: the same SRAM feeds and the same layout as the 120 ps lead (runs/speed_grade.rst); flow figures at global route before the hold ECO; not signed off
 shift-1,9a4b313,final,8,137.1,0.0,5.1,,0,,53156,close-3's 800 MHz layout rebuilt with the scan flops' CLK to D checks disabled in shift mode: Liberty check passes both modes (largest 1.37 ps; shift models were up to 7.67 ps over); sign-off timing alone passes 8 of 8 (runs/views.rst)
 spares-1,8ed3bde,final,8,59.0,0.0,6.5,118,0,19598,53893,736 spare cells in 46 clusters on the RTL of release 1.2: classes within 2.4 ps of 1.2 at placement; functional cells 7 under the size bar; signoff --only slack fails hold at FF by 0.115 ps on scan_in[5] to u_topline.slice_enable[4] (runs/spares.rst)
+eco-1,10ad747,edit list,8,,,,,,,,rehearsal edit list on the spare base: 2 registers and 1 revision tie changed; 9 spares and the revision partner TIEHI; 27 connections and 1 disconnection; the patched base proved equal to the new synthesis (runs/eco_rehearsal.rst)

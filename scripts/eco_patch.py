@@ -371,6 +371,18 @@ def plan(arguments):
             continue
         if values["new"].get(port, 0) != values["base"].get(base_synth.port_net(port), 0):
             raise EcoError(f"output {port} changes: only register cones are patched")
+    for instance, (master, connections) in new_synth.cells.items():
+        if models[master].kind != "box":
+            continue
+        if instance not in base_synth.cells:
+            raise EcoError(f"SRAM {instance} is not in the base")
+        for pin, net in connections.items():
+            if pin.split("[", 1)[0] in models[master].cell.outputs:
+                continue
+            base_net = base_synth.cells[instance][1].get(pin)
+            new_value = simulations["new"].value(values["new"], net, leaves)
+            if base_net is None or new_value != simulations["base"].value(values["base"], base_net, leaves):
+                raise EcoError(f"SRAM input {instance}/{pin} changes: only register cones are patched")
 
     routed_sim = simulations["routed"]
     new_sim = simulations["new"]

@@ -64,3 +64,4 @@ spares-1,8ed3bde,final,8,59.0,0.0,6.5,118,0,19598,53893,736 spare cells in 46 cl
 spares-2,b021947,final,8,75.3,0.0,6.0,115,0,19587,53706,spares with the ID register merged: 740 spare cells (46 clusters and 4 metal revision partners); signoff --only slack passes 42 of 42 with setup +84.2 ps and hold +5.5 ps at FF; 194 functional cells under the size bar (runs/spares.rst)
 eco-r1,5be5071,ECO,8,69.9,0.0,6.1,,0,,,ECO rehearsal on the release 1.2 base: two gate inputs moved (eco/rehearsal_edits.json); 4 nets touched and rerouted; no clock net changed; make eco 2 min 33 s; figures from the ECO's views (runs/eco.rst)
 eco-s1,658288c,ECO,8,59.0,0.0,-1.6,,0,,,ECO rehearsal on the spare base: spare_c05_nand2_0 between two nets (eco/spare_edits.json); 5 nets touched and rerouted; no clock net changed; FF hold -1.6 ps is the spare base's own; make eco 3 min 1 s (runs/eco.rst)
+eco-1,10ad747,edit list,8,,,,,,,,rehearsal edit list on the spare base: 2 registers and 1 revision tie changed; 9 spares and the revision partner TIEHI; 27 connections and 1 disconnection; the patched base proved equal to the new synthesis (runs/eco_rehearsal.rst)

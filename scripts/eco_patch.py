@@ -1,17 +1,9 @@
 #!/usr/bin/env python3
-"""Metal-only functional ECO: from two synthesized netlists to an edit list
-on the routed base.
+"""Edit list of a metal-only ECO on the routed base.
 
     eco_patch.py plan --liberty DIR --base-synth V --new-synth V --base-def DEF --out DIR
-    eco_patch.py implement --plan DIR/plan.json --mapped V --spares TSV --edits JSON --report TXT
-    eco_patch.py apply --liberty DIR --base-def DEF --edits JSON --new-synth V --out V
-
-plan finds the registers whose next state differs between the base's and
-the new synthesis, cuts the new cones at nets that the routed base already
-carries and writes the missing logic as a small module for synthesis onto
-the spare kinds. implement places that logic on free spares and writes the
-edit list. apply carries the edit list out on the base's netlist, writes it
-as Verilog and compares it with the new synthesis by random simulation.
+    eco_patch.py implement --liberty DIR --plan JSON --mapped V --spares TSV --edits JSON --report TXT --registers JSON
+    eco_patch.py apply --liberty DIR --base-def DEF --plan JSON --edits JSON --registers JSON --new-synth V --golden V --out V
 """
 import argparse
 import glob
@@ -271,13 +263,11 @@ def truth_table(keys):
     leaves = {}
     for index, key in enumerate(keys):
         block = 1 << index
-        pattern = ((1 << block) - 1) << block
-        period = block * 2
-        word = 0
-        position = 0
-        while position < size:
-            word |= pattern << position
-            position += period
+        word = ((1 << block) - 1) << block
+        length = block * 2
+        while length < size:
+            word |= word << length
+            length *= 2
         leaves[key] = word & mask
     return leaves, mask
 
@@ -318,6 +308,8 @@ def plan(arguments):
         partner = f"{prefix}metal_revision_{match.group('bit')}_{'tiehi' if value else 'tielo'}"
         if partner not in routed.cells:
             raise EcoError(f"no partner tie cell {partner} beside {instance} in the routed base")
+        if routed.cells[partner][1]:
+            raise EcoError(f"partner tie cell {partner} is already connected")
         old_pin = "H" if routed.cells[instance][0].startswith("TIEHI") else "L"
         new_pin = "H" if value else "L"
         net = routed.cells[instance][1].get(old_pin)
@@ -379,6 +371,18 @@ def plan(arguments):
             continue
         if values["new"].get(port, 0) != values["base"].get(base_synth.port_net(port), 0):
             raise EcoError(f"output {port} changes: only register cones are patched")
+    for instance, (master, connections) in new_synth.cells.items():
+        if models[master].kind != "box":
+            continue
+        if instance not in base_synth.cells:
+            raise EcoError(f"SRAM {instance} is not in the base")
+        for pin, net in connections.items():
+            if pin.split("[", 1)[0] in models[master].cell.outputs:
+                continue
+            base_net = base_synth.cells[instance][1].get(pin)
+            new_value = simulations["new"].value(values["new"], net, leaves)
+            if base_net is None or new_value != simulations["base"].value(values["base"], base_net, leaves):
+                raise EcoError(f"SRAM input {instance}/{pin} changes: only register cones are patched")
 
     routed_sim = simulations["routed"]
     new_sim = simulations["new"]
@@ -797,7 +801,6 @@ def implement(arguments):
     targets = {item["output"]: item for item in document["targets"]}
     anchor = centroid(list(places.values()) + [tuple(t["place"]) for t in targets.values() if t.get("place")])
 
-    # Spare flops for new registers, nearest the logic that they join
     new_nets = []
 
     def new_net():
@@ -805,44 +808,35 @@ def implement(arguments):
         new_nets.append(name)
         return name
 
-    connections = []
-    disconnections = []
-    flops = {}
-    for output, target in sorted(targets.items()):
-        if target["instance"] is None:
-            flop = take(lambda master: master.startswith("SDFH"), "SDFH (flop)", anchor)
-            flops[target["register"]] = flop
-            target["spare"] = flop
-            target["place"] = spares[flop][1:]
-
-    # Nets of the mapped logic
+    # Nets of the mapped logic. A new register's output is its spare's QN.
     physical = {}
-    for port, item in inputs.items():
+    flop_outputs = {}
+    for port, item in sorted(inputs.items()):
         if item["kind"] == "net":
             physical[port] = item["name"]
         else:
-            flop = flops.get(item["name"])
-            if flop is None:
-                raise EcoError(f"the cone reads new register {item['name']}, which has no spare flop")
-            net = new_net()
-            physical[port] = net
-            connections.append({"inst": flop, "pin": "QN", "net": net})
-            places[net] = spares[flop][1:]
+            physical[port] = new_net()
+            flop_outputs[item["name"]] = port
     drivers = {}
+    readers = {}
     for instance, (master, pins) in mapped.cells.items():
         if master not in models or models[master].kind != "comb":
             raise EcoError(f"the mapped logic uses {master}, which is no spare logic kind")
         for pin, net in pins.items():
+            if net.startswith("1'b"):
+                raise EcoError(f"mapped gate {instance} has a constant on pin {pin}")
             if pin in models[master].cell.outputs:
                 drivers[net] = instance
+            else:
+                readers.setdefault(net, []).append(instance)
     for instance, (master, pins) in sorted(mapped.cells.items()):
         for pin, net in pins.items():
-            if net not in physical and net not in inputs and not net.startswith("1'b"):
-                if net in mapped.aliases:
-                    continue
+            if net not in physical and net not in mapped.aliases:
                 physical[net] = new_net()
 
-    # Place the gates in order, each nearest the nets that it joins
+    # Spares: a first choice in order from the inputs, then two rounds in
+    # which each cell moves to the free spare nearest everything that it
+    # joins, drivers and loads alike.
     order = []
     done = set()
 
@@ -858,20 +852,81 @@ def implement(arguments):
 
     for instance in sorted(mapped.cells):
         visit(instance)
-    gates = {}
-    target_places = {output: tuple(target["place"]) for output, target in targets.items() if target.get("place")}
+    flop_targets = {output: target for output, target in targets.items() if target["instance"] is None}
+    chosen = {}
+
+    def place_of(item):
+        if item in chosen:
+            return spares[chosen[item]][1:]
+        return None
+
+    def net_places(net, skip):
+        found = []
+        if net in drivers and drivers[net] != skip:
+            found.append(place_of(drivers[net]))
+        elif physical.get(net) in places:
+            found.append(places[physical[net]])
+        for register, port in flop_outputs.items():
+            if port == net and ("flop", register) != skip:
+                found.append(place_of(("flop", register)))
+        for reader in readers.get(net, []):
+            if reader != skip:
+                found.append(place_of(reader))
+        source = {mapped.aliases.get(output, output): output for output in targets}
+        if net in source:
+            target = targets[source[net]]
+            if target["instance"] is None:
+                if ("flop", target["register"]) != skip:
+                    found.append(place_of(("flop", target["register"])))
+            elif target.get("place"):
+                found.append(tuple(target["place"]))
+        return found
+
+    def near_cell(instance):
+        master, pins = mapped.cells[instance]
+        found = []
+        for net in pins.values():
+            found += net_places(net, instance)
+        return centroid(found) or anchor
+
+    def near_flop(register):
+        key = ("flop", register)
+        found = []
+        port = flop_outputs.get(register)
+        if port:
+            found += net_places(port, key)
+        for output, target in flop_targets.items():
+            if target["register"] == register:
+                found += net_places(mapped.aliases.get(output, output), key)
+        return centroid(found) or anchor
+
+    flop_kind = (lambda master: master.startswith("SDFH"), "SDFH (flop)")
+    for output, target in sorted(flop_targets.items()):
+        chosen[("flop", target["register"])] = take(*flop_kind, anchor)
+    for instance in order:
+        master = mapped.cells[instance][0]
+        chosen[instance] = take(lambda kind, master=master: kind == master, master, near_cell(instance))
+    for _ in range(2):
+        for item in [("flop", target["register"]) for target in flop_targets.values()] + order:
+            del used[chosen.pop(item)]
+            if isinstance(item, tuple):
+                chosen[item] = take(*flop_kind, near_flop(item[1]))
+            else:
+                master = mapped.cells[item][0]
+                chosen[item] = take(lambda kind, master=master: kind == master, master, near_cell(item))
+
+    connections = []
+    disconnections = []
+    for register, port in sorted(flop_outputs.items()):
+        if ("flop", register) not in chosen:
+            raise EcoError(f"the cone reads new register {register}, which has no spare flop")
+        connections.append({"inst": chosen[("flop", register)], "pin": "QN", "net": physical[port]})
+    for output, target in flop_targets.items():
+        target["spare"] = chosen[("flop", target["register"])]
     for instance in order:
         master, pins = mapped.cells[instance]
-        near = [places.get(physical.get(net)) for net in pins.values()]
-        near += [target_places.get(net) for net in pins.values()]
-        spare = take(lambda kind, master=master: kind == master, master, centroid(near) or anchor)
-        gates[instance] = spare
         for pin, net in sorted(pins.items()):
-            if net.startswith("1'b"):
-                raise EcoError(f"mapped gate {instance} has a constant on pin {pin}")
-            connections.append({"inst": spare, "pin": pin, "net": physical[net]})
-            if pin in models[master].cell.outputs:
-                places[physical[net]] = spares[spare][1:]
+            connections.append({"inst": chosen[instance], "pin": pin, "net": physical[net]})
 
     # Register data pins
     for output, target in sorted(targets.items()):
@@ -1005,11 +1060,9 @@ def apply(arguments):
     registers = json.loads(Path(arguments.registers).read_text())
     plan_document = json.loads(Path(arguments.plan).read_text())
     prefix = arguments.spare_prefix
-    masters = {master for master, connections in routed.cells.values()}
-    masters |= {master for master, _ in new_synth.cells.values()}
-    cells = read_liberty(liberty_files(arguments.liberty), {m for m in masters if m in routed.masters() and any(
-        c for mm, c in routed.cells.values() if mm == m) or m in new_synth.masters()} | {
-        routed.cells[item["inst"]][0] for item in edits["connections"] if item["inst"] in routed.cells})
+    edited = {routed.cells[item["inst"]][0] for item in edits["connections"] if item["inst"] in routed.cells}
+    wanted = {master for netlist in (routed, new_synth) for master, connections in netlist.cells.values() if connections}
+    cells = read_liberty(liberty_files(arguments.liberty), wanted | edited)
     models = {name: Model(cell) for name, cell in cells.items()}
 
     new_nets = set(edits["new_nets"])

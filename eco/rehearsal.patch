@@ -16,7 +16,7 @@
    end
  
    // tables, cleared through the write bus during reset
-@@ -277,13 +279,25 @@
+@@ -277,12 +279,24 @@
      end
    end
  
@@ -33,9 +33,8 @@
 +  end
 +
    // Metal revision
-   // Each bit comes from a tie cell of its own, so a metal-only fix can swap
-   // TIELO for TIEHI in place and mark the new revision without touching the
-   // base layers.
+   // Each bit comes from a tie cell of its own, which keeps its name through
+   // synthesis and layout, so that a later revision can find the bit's net.
    logic [3:0] metal_revision;
  
 -  pdec_tie #(.VALUE(1'b0)) u_metal_revision_0 (
@@ -43,7 +42,7 @@
      .value(metal_revision[0])
    );
  
-@@ -323,6 +337,7 @@
+@@ -322,6 +336,7 @@
        read_data[1:0] = commit_q;
      end else if (reg_addr == ADDR_STATUS) begin
        read_data[9:8] = ~commit_q;
@@ -104,18 +103,21 @@
          data = {ID_BLOCK, ID_RELEASE, 4'h0, ID_METAL_REVISION};
 --- a/tb/pdec_tb.sv
 +++ b/tb/pdec_tb.sv
-@@ -3431,11 +3431,20 @@
+@@ -3431,14 +3431,22 @@
      reg_write(ADDR_STATUS, 32'h4);
      reg_read(ADDR_STATUS, value, 32'hFFFF_FCFF);
  
--    // ID reads the same while a picture decodes, and a write to it changes nothing
+-    // ID reads the same while a picture decodes, and a write to it changes nothing. The address
+-    // above it holds no register and reads 0.
 +    // ID reads the same while a picture decodes, and a write to it only sets STATUS.id_write,
-+    // which the next write to STATUS clears
++    // which the next write to STATUS clears. The address above it holds no register and reads 0.
      reg_read(ADDR_ID, value);
 +    if (value[3:0] != 4'h1)
 +      fail($sformatf("ID reads metal revision %h, not 1", value[3:0]));
      reg_write(ADDR_ID, ~value);
      reg_read(ADDR_ID, value);
+     reg_write(ADDR_ID + 8'h1, 32'hFFFF_FFFF);
+     reg_read(ADDR_ID + 8'h1, value);
      reg_read(ADDR_STATUS, value, 32'hFFFF_FCFF);
 +    if (!value[6])
 +      fail("STATUS.id_write is clear after a write to ID");

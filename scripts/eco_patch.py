@@ -625,6 +625,7 @@ def plan(arguments):
                    if instance in routed_places},
         "spare_kinds": kinds,
         "tie_nets": tie_nets(routed, routed_sim, prefix),
+        "scan_enable_nets": scan_enable_nets(routed, prefix),
     }
     write_spare_liberty(arguments.liberty, kinds, models, out / "spare_cells")
     write_atomic(out / "cone.v", cone)
@@ -714,6 +715,20 @@ def free_spares(routed, models, simulation, prefix):
         x, y = routed.places[instance]
         spares[instance] = (master, x / routed.units, y / routed.units)
     return spares
+
+
+def scan_enable_nets(routed, prefix):
+    """SE nets of the chained scan flops, each with one flop's place."""
+    result = {}
+    for instance, (master, connections) in routed.cells.items():
+        if instance.startswith(prefix) or not master.startswith("SDFH") or instance not in routed.places:
+            continue
+        net = connections.get("SE")
+        if net is not None and net not in result:
+            result[net] = routed.places[instance]
+    if not result:
+        raise EcoError("no scan flop of the base has an SE net")
+    return [[net, place] for net, place in sorted(result.items())]
 
 
 def tie_nets(routed, simulation, prefix):
@@ -942,6 +957,15 @@ def implement(arguments):
             raise EcoError(f"mapped logic leaves {output} undriven")
         instance = target["instance"] or target["spare"]
         connections.append({"inst": instance, "pin": "D", "net": source_net})
+
+        # A spare flop that becomes a register takes scan_en on SE from the
+        # nearest chained flop's branch. It then loads its tied SI in shift, as
+        # every other scan flop loads its chain, so that the shift mode's
+        # disabled D checks hide no path into it.
+        if target["instance"] is None:
+            place = used[target["spare"]][1:]
+            enable = min(document["scan_enable_nets"], key=lambda item: distance(item[1], place))[0]
+            connections.append({"inst": target["spare"], "pin": "SE", "net": enable})
 
     # Metal revision: tie reconnections
     for tie in document["ties"]:

@@ -28,7 +28,8 @@ foreach sdc $::env(VIEW_SDC_FILES) {
 # Scan flops in shift
 # The shift constraints disable the checks on the scan flops' D pins, which
 # holds only while scan_en reaches every SE pin at 1. Spare flops have SE
-# tied low and D tied low, so they capture a constant in either mode.
+# tied low and D tied low, so they capture a constant in either mode, until
+# an ECO makes one a register and gives it scan_en on SE.
 if {$mode eq "shift"} {
   set scan_flops {}
   set spare_flops {}
@@ -45,19 +46,23 @@ if {$mode eq "shift"} {
       lappend loose [get_full_name $flop]
     }
   }
+  set spare_used 0
   foreach flop $spare_flops {
-    foreach pin {D SE} {
-      if {[sta::pin_sim_logic_value [get_pins -of_objects $flop -filter "name == $pin"]] ne "0"} {
-        lappend loose [get_full_name $flop]/$pin
-      }
+    set enable [sta::pin_sim_logic_value [get_pins -of_objects $flop -filter "name == SE"]]
+    set data [sta::pin_sim_logic_value [get_pins -of_objects $flop -filter "name == D"]]
+    if {$enable eq "1"} {
+      incr spare_used
+    } elseif {$enable ne "0" || $data ne "0"} {
+      lappend loose [get_full_name $flop]
     }
   }
   if {![llength $scan_flops] || [llength $loose]} {
-    puts stderr "shift mode: [llength $loose] scan flop pins of [llength $scan_flops] scan and [llength $spare_flops] spare flops are not held (SE at 1, spares' D and SE at 0): [lrange $loose 0 4]"
+    puts stderr "shift mode: [llength $loose] of [llength $scan_flops] scan and [llength $spare_flops] spare flops are not held (SE at 1, or a free spare's D and SE at 0): [lrange $loose 0 4]"
     exit 1
   }
   puts "view_shift_${corner}_scan_flops_shifting [llength $scan_flops]"
-  puts "view_shift_${corner}_spare_flops_tied [llength $spare_flops]"
+  puts "view_shift_${corner}_spare_flops_tied [expr {[llength $spare_flops] - $spare_used}]"
+  puts "view_shift_${corner}_spare_flops_used $spare_used"
 }
 
 puts [format "view_%s_%s_setup_slack_ps %.1f" $mode $corner [worst_slack -max]]

@@ -235,6 +235,8 @@ spare-picture: $(FLOW)/place.done
 	PICTURE_SPARES=1 $(call draw,$(FLOW)/3_place.def,doc/pdec_spares.png,$(FLOW)/spare_picture.log)
 
 # Continuous integration
+# The layout job also applies the ECO rehearsal's patch to a copy, so that a
+# change of the RTL or the bench that the patch no longer fits fails CI.
 # Three jobs run side by side on 14 threads in all: the layout, the bench and
 # the lane runs (4), the coverage (4), and the mutants (6). With -k
 # and .WAIT a job goes on past a failed part, so every check runs and any
@@ -251,7 +253,7 @@ ci-layout-bench: ci-layout .WAIT ci-bench .WAIT lanes
 
 # The flow's own make calls must not run in parallel.
 ci-layout: $(BUILD)/platform/done
-	time $(MAKE) --no-print-directory -j 1 place equivalence layout-check layout-check-broken early
+	time $(MAKE) --no-print-directory -j 1 place equivalence layout-check layout-check-broken early eco-src
 
 ci-bench: $(BUILD)/platform/done $(GRADE_DESIGN)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(CI_CHECK_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci/bench
@@ -273,11 +275,12 @@ congestion-report: $(FLOW)/final.done
 	python3 scripts/congestion_macros.py $(FLOW)/reports/asap7/$(TOP)/base/congestion_post_recover_power.rpt \
 		$(RESULTS)/6_final.def $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
-# Whole sign-off of the routed layout, with the project's own scripts. Every
-# script runs even when one fails, and so does the command, whose figures go
-# to runs/signoff.csv. The command stands on a line of its own, since make -n
-# runs every line that calls make.
-SIGNOFF_CORES ?= 8
+# Whole sign-off of the routed layout, with the project's own scripts, and
+# then of the metal-only ECO rehearsal on that layout (mk/eco.mk). Every
+# script runs even when one fails, and so do both runs of the command, whose
+# figures go to runs/signoff.csv. The command stands on a line of its own,
+# since make -n runs every line that calls make.
+SIGNOFF_CORES ?= 14
 # The views and the Liberty check time each mode and corner in a session of
 # its own, three of them side by side.
 SIGNOFF_SCRIPT_JOBS := 3
@@ -285,15 +288,21 @@ SIGNOFF_SCRIPTS := power-sources congestion-report views grade-check track-repor
 	size-report spare-map scan-sim reset-sim harness \
 	grade-check-broken track-report-broken liberty-check-broken platform-check-broken spare-map-broken scan-sim-broken \
 	reset-sim-broken harness-broken
+ECO_SIGNOFF_SCRIPTS := eco eco-check eco-config-check eco-fingerprint-broken eco-edits-broken eco-track-report-broken
 
 signoff: $(FLOW)/final.done $(GRADE_DESIGN)
-	rm -f $(BUILD)/signoff_scripts.failed
+	rm -f $(BUILD)/signoff_scripts.failed $(BUILD)/signoff_runs.failed
 	for target in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory -j $(SIGNOFF_SCRIPT_JOBS) $$target || echo $$target >> $(BUILD)/signoff_scripts.failed; \
 	done
-	status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full || status=$$?; \
-	if test -s $(BUILD)/signoff_scripts.failed; then echo "project scripts failed: $$(cat $(BUILD)/signoff_scripts.failed)"; exit 1; fi; \
-	exit $$status
+	signoff run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full || echo base >> $(BUILD)/signoff_runs.failed
+	for target in $(ECO_SIGNOFF_SCRIPTS); do \
+		$(MAKE) --no-print-directory -j $(SIGNOFF_SCRIPT_JOBS) $$target || echo $$target >> $(BUILD)/signoff_scripts.failed; \
+	done
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_GRADE) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/eco || echo rehearsal >> $(BUILD)/signoff_runs.failed
+	@if test -s $(BUILD)/signoff_scripts.failed; then echo "project scripts failed: $$(cat $(BUILD)/signoff_scripts.failed)"; fi
+	@if test -s $(BUILD)/signoff_runs.failed; then echo "sign-off runs failed: $$(cat $(BUILD)/signoff_runs.failed)"; fi
+	test ! -s $(BUILD)/signoff_scripts.failed && test ! -s $(BUILD)/signoff_runs.failed
 
 clean:
 	rm -rf $(KEYS) $(BUILD)/platform $(BUILD)/synth $(FLOW) $(BUILD)/equivalence $(BUILD)/signoff \

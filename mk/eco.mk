@@ -16,7 +16,7 @@ ECO_ROUTE_SCRIPTS := flow/eco_route.tcl flow/eco_database.tcl flow/eco_hold.tcl 
 ECO_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 
 .PHONY: eco eco-fingerprint eco-fingerprint-check eco-fingerprint-broken eco-route eco-route-check eco-route-check-broken \
-	eco-views eco-track-report eco-track-report-broken eco-config eco-signoff
+	eco-views eco-track-report eco-track-report-broken eco-config eco-config-check eco-signoff
 
 eco: eco-fingerprint-check eco-route eco-route-check eco-route-check-broken eco-views eco-track-report platform-check
 
@@ -153,9 +153,11 @@ ECO_SIGNOFF_GRADE = -D clk_period_ps=$(CLK_PERIOD_PS) -D design=$(ECO)/design.js
 eco-config:
 	$(ECO_PYTHON) scripts/eco_signoff_config.py signoff/$(TOP).toml --out $(ECO_SIGNOFF_CONFIG)
 
-eco-signoff: $(ECO_ROUTE)/done
+eco-config-check:
 	mkdir -p $(ECO)
 	$(ECO_PYTHON) scripts/eco_signoff_config.py signoff/$(TOP).toml --out $(ECO)/$(TOP)_eco.toml
 	@cmp -s $(ECO)/$(TOP)_eco.toml $(ECO_SIGNOFF_CONFIG) || \
 		{ echo "$(ECO_SIGNOFF_CONFIG) is stale: run make eco-config"; exit 1; }
+
+eco-signoff: $(ECO_ROUTE)/done eco-config-check
 	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_GRADE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco

@@ -18,7 +18,8 @@ keys, and the derived platform names no path of the build folder.
 ## Threads
 
 Tools run on four threads (`NUM_CORES` in tools/tools.mk), and `make signoff`
-gives the sign-off command eight (`SIGNOFF_CORES`). Keep these fixed when
+gives the sign-off command fourteen (`SIGNOFF_CORES`), since its two runs, the
+base's and the ECO rehearsal's, each follow the project's scripts alone. Keep these fixed when
 comparing runs: the flow repeats byte for byte at a fixed thread count.
 
 ## Flow

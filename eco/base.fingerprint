@@ -1,4 +1,4 @@
 # Released base layout, written by scripts/fingerprint.py (make eco-fingerprint).
 # The GDS digest leaves out the dates of its BGNLIB and BGNSTR records.
-def_sha256 62612ebe308ec67e1b75974f1480e11000c06312919d37ff76e3794a700964a8
-gds_sha256_undated c8fa5898ecedd89bca238895c49f97d8d989992f3a4973acc1a7a3ca6b5f9b4e
+def_sha256 62747f6db751f83ab4c5e1ed336513cc122b0f0347ff44b299d08ec3c6f108f3
+gds_sha256_undated ef35639d97a61d33fa5fbaea70f202271403e425588df584c8e71d6ec6434437

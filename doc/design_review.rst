@@ -11,7 +11,10 @@ and interface sections alone. DR-28 to DR-30 came from a review of the
 release 1.1 intake change (intra word taken with its header, slices that go
 back, bounded context writes) by a reader of the requirements, the changed
 interface and plan sections and the RTL diff alone. SG-1 to SG-5 came from a
-review of the plan for the 900 MHz grade. The table
+review of the plan for the 900 MHz grade. EC-1 to EC-5 came from a review of
+the plan for spare cells and metal-only changes, and DR-31 to DR-33 from a
+reader of the ID register's RTL diff, doc/interface.rst and the requirements
+alone. The table
 gives its severity, the fix now in doc/plan.rst and doc/interface.rst, and the
 test or run that covers it. Bench runs are named as in tb/README.rst.
 
@@ -416,3 +419,101 @@ test or run that covers it. Bench runs are named as in tb/README.rst.
      - None.
      - signoff lock with a row pdec:slack:setup/func/SS added to
        signoff/pending: LOCK PASS, 0 pending rows not on the locked list.
+   * - EC-1
+     - About 94 spare SDFH flops off every chain make the layout check
+       report them as on no chain and the scan simulation count them as
+       unchained, so make ci and make signoff fail. Placed before the
+       stitcher, they would be stitched, since it takes every SDFH.
+     - high
+     - Every spare is named spare_*, placed after the chains are stitched
+       (flow/spares.tcl, before detailed placement), and skipped by the
+       restitch. The layout check and the scan trace count spare flops
+       apart (D, SI and SE tied low, QN open), while a functional flop off
+       its chain still fails.
+     - make layout-check (92 spare flops off the chains) and make scan-sim
+       (13,277 scan flops on ten chains, 92 spare flops apart);
+       layout-check-broken and scan-sim-broken's loose.v, a functional flop
+       tied like a spare, both fail.
+   * - EC-2
+     - The signed-off 6_final.def carries none of the reserved-track
+       blockages, so an ECO routed from it could take a chip-top M7 track,
+       and the rehearsal's bar held no track count.
+     - high
+     - The blockages live in flow/reserved_tracks.tcl, which the floorplan
+       hook and the ECO's route session both source. The track report runs
+       on the ECO's GDS and LEF as part of make eco.
+     - make eco-track-report (0 on every count of the rehearsal) and make
+       eco-track-report-broken, an ECO of seven long connections routed with
+       the blockage step left out, which puts 12 M7 shapes on reserved
+       tracks and fails the report.
+   * - EC-3
+     - A rehearsal on a base rebuilt in its own folder would be judged
+       against a layout that may differ from the masks (another thread
+       count or tool version), and the router's database is not a start
+       that the sign-off command reads.
+     - medium
+     - The ECO runs on the base that the same build has just signed off,
+       the frozen check starts from its 6_final.def, and make eco stops
+       unless the base matches eco/base.fingerprint (the DEF's sha256 and
+       the GDS records' digest with their dates left out).
+     - make eco-fingerprint-broken: a DEF with one line more and a GDS with
+       one coordinate moved fail, a cut GDS cannot be read, and a GDS with
+       new dates alone passes. A base built at eight threads gave the same
+       DEF and the same GDS digest as at four, so the stop on another
+       thread count that the review expected was not seen; the flow repeats
+       across thread counts (runs/eco.rst).
+   * - EC-4
+     - Incremental routing can move neighbours and clock trunks, hold at FF
+       had 5.3 ps, and no delay cell was among the spares.
+     - medium
+     - Spare clusters hold both delay cells that hold repair uses most and
+       two scan flops. The route session holds every untouched net as
+       special wiring, repairs hold only on the ends it changed (by
+       reconnecting spare delay cells), and fails when the rerouted nets
+       exceed its list or a clock net moved.
+     - make eco-route-check (rerouted nets against the list, every clock
+       net against the base) and eco-route-check-broken (a moved signal
+       wire, a moved clock wire and a cut DEF fail); hold at FF from the
+       rehearsal's sign-off run (runs/eco.rst).
+   * - EC-5
+     - Tie cells instantiated in the RTL have no model in the lane builds
+       and are missing from the equivalence reference's Liberty, and the
+       flow's tie repair replaces them with new ties named after their
+       loads, so no spare partner could be placed beside them by name.
+     - medium
+     - A wrapper (rtl/pdec_tie.sv) with simulation models of both cells
+       (rtl/models/pdec_tie_cells.sv), the kit's simple-cell Liberty in the
+       reference, dont_touch on the four cells and their nets before the
+       floorplan (flow/pre_floorplan.tcl), and a spare TIEHI placed beside
+       each by the wrapper's name.
+     - make lanes and make equivalence pass on the 1.3 RTL; make spare-map
+       finds the four cells in the routed DEF, each with its partner within
+       0.8 um, and spare-map-broken fails on a DEF without one partner.
+   * - DR-31
+     - The ECO rehearsal's patch was written against an earlier state of
+       the ID register's RTL and bench, and two of its hunks no longer
+       applied, so the rehearsal and make signoff would stop at eco-src.
+     - medium
+     - The patch was rebased on the final RTL and bench, and make ci now
+       applies it to a copy.
+     - make ci (ci-layout runs eco-src, whose patch step stops on a hunk
+       that does not apply with no fuzz).
+   * - DR-32
+     - The bench read unmapped addresses back as 0 at 0x8B alone. An ID
+       decode on reg_addr[7] and reg_addr[3:0] alone answers 0x9A to 0xFA
+       with 0x50441300 and still passed the banks run.
+     - low
+     - None in the RTL, whose decode is exact. The bench now covers it.
+     - Bench run banks: ones written to every address from 0x82 up that
+       holds no register, each read back as 0, then COMMIT, STATUS and ID
+       compared. The aliasing decode fails it (register 9a read 50441300,
+       expected 00000000).
+   * - DR-33
+     - The README's edit-list example named the metal revision cell
+       u_regs.u_metal_revision_0.u_cell, which is not in the netlist (the
+       generate block adds g_cell).
+     - low
+     - The example names u_regs.u_metal_revision_0.g_cell.u_cell, as
+       flow/pre_floorplan.tcl and the spare map find it.
+     - None runs the README. The path is the one that make spare-map reads
+       from the routed DEF.

@@ -414,7 +414,7 @@ Chain  Clock      Flops
 =====  =========  =====
 
 Chain n runs from scan_in[n] to scan_out[n]. The 13,277 scan flops are all on
-these chains, and the 338 clock gates take their test enable from scan_en, so
+these chains, the 92 spare flops (Spare cells, below) are on none, and the 338 clock gates take their test enable from scan_en, so
 they pass the clock in shift. Each of the 171 links of chain 9 has a
 falling-edge lockup flop, which meets the 300 ps hold uncertainty of rp_clk
 with half a shift period. It does not add a shift cycle, but it inverts. A full
@@ -423,6 +423,31 @@ load takes 1,562 shift cycles, 15.62 us at
 port synchronizers stay out of the chains. The chip's tester drives scan_in
 and samples scan_out against the chain's own clock, with 40% of the period
 each way.
+
+
+Spare cells and the ID register
+-------------------------------
+
+The base layers hold 46 clusters of 16 spare cells, 736 in all: two-input
+NAND and NOR, AOI22, OAI22, inverters and buffers of two drives, TIEHI and
+TIELO, the HB1xp67 and HB4xp67 delay cells and two SDFHx1 flops each, every
+one named spare_*. Gate inputs are tied low and outputs are open. The spare
+flops hang on the clk tree like any register, with D, SI and SE tied low, so
+clk has 92 more sinks than the functional design needs. A copy of the spare
+map of this layout (make spare-map) is runs/spare_map.txt, and
+doc/pdec_spares.png rings the clusters.
+
+Software tells one revision of the block from another by the ID register at
+0x8A of the register port. It reads 0x50441300: block code 0x5044 in bits
+31:16, the release 1.3 in bits 15:8 and the metal revision, 0 in this
+release, in bits 3:0 (doc/interface.rst, Registers). Each revision bit comes
+from its own tie cell (u_regs.u_metal_revision_N.g_cell.u_cell) with a spare
+TIEHI beside it, so a metal-only change sets the revision with the fix.
+
+A metal-only change keeps the pins, their order, the outline and the base
+layers of this release, which the sign-off command's frozen check holds it
+to. The LEF's pins and obstructions and the integrator's floorplan therefore
+stay, and only the timing views, the GDS and the netlist follow the change.
 
 
 SRAM views

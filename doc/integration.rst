@@ -446,8 +446,9 @@ TIEHI beside it, so a metal-only change sets the revision with the fix.
 
 A metal-only change keeps the pins, their order, the outline and the base
 layers of this release, which the sign-off command's frozen check holds it
-to. The LEF's pins and obstructions and the integrator's floorplan therefore
-stay, and only the timing views, the GDS and the netlist follow the change.
+to. The LEF's pins and the integrator's floorplan therefore stay, while the
+timing views, the GDS, the netlist and the LEF's obstructions follow the
+change.
 
 
 SRAM views

@@ -65,3 +65,6 @@ spares-2,b021947,final,8,75.3,0.0,6.0,115,0,19587,53706,spares with the ID regis
 eco-r1,5be5071,ECO,8,69.9,0.0,6.1,,0,,,ECO rehearsal on the release 1.2 base: two gate inputs moved (eco/rehearsal_edits.json); 4 nets touched and rerouted; no clock net changed; make eco 2 min 33 s; figures from the ECO's views (runs/eco.rst)
 eco-s1,658288c,ECO,8,59.0,0.0,-1.6,,0,,,ECO rehearsal on the spare base: spare_c05_nand2_0 between two nets (eco/spare_edits.json); 5 nets touched and rerouted; no clock net changed; FF hold -1.6 ps is the spare base's own; make eco 3 min 1 s (runs/eco.rst)
 eco-1,10ad747,edit list,8,,,,,,,,rehearsal edit list on the spare base: 2 registers and 1 revision tie changed; 9 spares and the revision partner TIEHI; 27 connections and 1 disconnection; the patched base proved equal to the new synthesis (runs/eco_rehearsal.rst)
+spares-3,11b6cfa,final,8,105.8,0.0,0.2,74,0,,53659,the south band stops 10 um beside the staging pair: every register beside the pair within 25 um of a cluster (20.8 um at worst); signoff --only slack passes with hold +0.2 ps at FF on scan_in[4] to the first chain flop; figures from the sign-off command (runs/spares.rst)
+spares-4,ec9109d,final,8,105.8,0.0,5.0,74,0,,53673,the hold ECO aims 12 ps on ends fed from input ports (22 delay cells; 16 of the ends from ports); signoff --only slack setup +105.8 ps and hold +5.0 ps at FF; figures from the sign-off command
+eco-2,cca0b49,ECO,8,98.7,0.0,6.4,,0,,,the rehearsal on the release 1.3 base: 2 registers and 1 revision tie changed; 10 spares; 23 nets touched and rerouted (one a scan_en branch for the spare flop's SE); 0 of 1714 clock nets changed; no changed end under 6 ps of hold; make eco 5 min 21 s; figures from the ECO's own timing

@@ -165,3 +165,55 @@ flow's hold ECO judges ends by its own extraction, which on that layout read
 one port end more than 6 ps better than sign-off did, and the 1.2 layout met
 hold at FF by 5.3 ps only. A spare layout moves the clk tree (92 more sinks),
 so each later layout should be held to sign-off's slack check.
+
+
+The band and the port ends
+--------------------------
+
+Spares-2 kept the clusters out of a band across the whole core, from the
+south edge to the top of the staging SRAMs, which left the 3,400 registers
+beside the pair (read FIFO and decompressor to the west, compressor and
+write FIFO to the east) up to 48.7 um from a cluster. The global route's
+overflow in that band lies at the pair's pin faces and over the pair
+(x = 82.6 to 129.4 um), so run spares-3 stops the band 10 um beside the pair
+(SPARE_BAND_SIDE). Clusters then stand in the lower corners, and the spare
+map reads::
+
+    spare_reach_worst_um 17.5 (10107 registers outside the SRAM rows)
+    spare_reach_sram_row0_worst_um 20.8 (3400 registers in y 2.16 to 48.96 um, 3400 of them within 25 um)
+    spare_reach_sram_row1_worst_um 53.1 (5 registers in y 113.52 to 155.52 um, 0 of them within 25 um)
+
+The five registers over 25 um are slice enables in the top-line channels,
+whose soft blockages keep every cluster out. Global-route overflow fell to
+74 edges, 4 of them in the south band (x = 82.6 to 149.3 um), none on a
+cluster.
+
+Sign-off timing of spares-3 passed, but with hold at FF of +0.2 ps, on the
+same kind of end that spares-1 missed::
+
+    Startpoint: scan_in[4] (input port clocked by clk)
+    Endpoint: u_topline.slice_enable[4]$_SDFF_PP0_
+    0.0002   slack (MET)
+
+The next four ends were also fed from input ports (scan_in[2], syn_data[127],
+scan_in[5], syn_data[125]). On these paths the flow's hold ECO reads about
+6 ps more slack than sign-off's FF corner, which the 6 ps HOLD_ECO_MARGIN
+just covers elsewhere. Run spares-4 gives ends fed from an input port a
+margin of their own, HOLD_ECO_PORT_MARGIN = 12 ps: 22 ends took one delay
+cell each, 16 of them from ports, and sign-off read::
+
+    PASS  slack        42 of 42 items passed, 518 s
+    figures: period_ns=1.111 setup_slack_ns=0.10584 hold_slack_ns=0.004975
+
+==================================  ============  ============  ============
+Figure                              spares-2      spares-3      spares-4
+==================================  ============  ============  ============
+registers over 25 um from a         3,403         5             5
+cluster (all in the top-line
+channels for spares-3 and 4)
+global-route overflow edges         115           74            74
+functional cells after routing      53,706        53,659        53,673
+sign-off setup, hold (ps)           +84.2, +5.5   +105.8, +0.2  +105.8, +5.0
+==================================  ============  ============  ============
+
+Spares-4 is the layout of the closing run (runs/release.rst).

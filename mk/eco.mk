@@ -135,8 +135,9 @@ eco-track-report: $(ECO)/views.done
 
 # An ECO routed without the reserved-track blockages must fail the report
 # (exit 1) on its GDS. Its edit list (eco/track_broken_edits.json) runs seven
-# long connections north and south, for which the router takes M7, and lands
-# on reserved tracks when they are open.
+# long connections north and south between spare cells, whose names hold from
+# one base to the next, for which the router takes M7, and lands on reserved
+# tracks when they are open.
 ECO_OPEN_VARIANT := eco_open
 
 eco-track-report-broken: $(FLOW)/final.done

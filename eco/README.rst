@@ -56,8 +56,10 @@ project's own synthesis script into ``build/eco/synth/pdec.v``.
 2. Synthesis maps that module onto the free spare kinds alone, from
    Liberty cut from the kit's for those kinds.
 3. ``implement`` takes the nearest free spare of each kind, a spare SDFH for
-   each new register (SE and SI stay on their TIELO, QN drives the logic),
-   and writes ``build/eco/edits.json`` and ``build/eco/report.txt``.
+   each new register (SI stays on its TIELO; SE moves to the scan_en
+   branch of the nearest chained flop, so that in shift the flop loads its
+   tied SI like every scan flop; QN drives the logic), and writes
+   ``build/eco/edits.json`` and ``build/eco/report.txt``.
 
 The edit list has three lists. Each connection first takes the pin off its
 net and then joins it to the named net, which is either a net of the base or
@@ -79,8 +81,10 @@ from the DEF, and compares it with the new synthesis by the same random
 simulation, with the changed registers proved by the solver. It then writes
 both netlists without the scan outputs and proves them equal with the
 equivalence step in functional mode (scan_en and scan_mode at 0, registers
-free, so the spare flop pairs with the new register by function). The
-sign-off command's own equiv check on the rerouted layout still judges the
+free, so the spare flop pairs with the new register by function). In that
+copy the used spare flop's SE goes to its own tied SI, as both are 0 while
+scan_en is held at 0: with scan_en on one flop off the chains, the prover
+related no registers and gave no verdict. The sign-off command's own equiv check on the rerouted layout still judges the
 result. This check only saves a route of a wrong edit list.
 
 ``make eco-edits-broken`` shows both checks failing: a spare list without

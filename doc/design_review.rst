@@ -443,9 +443,10 @@ test or run that covers it. Bench runs are named as in tb/README.rst.
        hook and the ECO's route session both source. The track report runs
        on the ECO's GDS and LEF as part of make eco.
      - make eco-track-report (0 on every count of the rehearsal) and make
-       eco-track-report-broken, an ECO of seven long connections routed with
-       the blockage step left out, which puts 12 M7 shapes on reserved
-       tracks and fails the report.
+       eco-track-report-broken, an ECO of seven long connections between
+       spare cells routed with the blockage step left out, which puts 9 M7
+       shapes on reserved tracks of the release 1.3 base and fails the
+       report.
    * - EC-3
      - A rehearsal on a base rebuilt in its own folder would be judged
        against a layout that may differ from the masks (another thread

@@ -68,3 +68,4 @@ eco-1,10ad747,edit list,8,,,,,,,,rehearsal edit list on the spare base: 2 regist
 spares-3,11b6cfa,final,8,105.8,0.0,0.2,74,0,,53659,the south band stops 10 um beside the staging pair: every register beside the pair within 25 um of a cluster (20.8 um at worst); signoff --only slack passes with hold +0.2 ps at FF on scan_in[4] to the first chain flop; figures from the sign-off command (runs/spares.rst)
 spares-4,ec9109d,final,8,105.8,0.0,5.0,74,0,,53673,the hold ECO aims 12 ps on ends fed from input ports (22 delay cells; 16 of the ends from ports); signoff --only slack setup +105.8 ps and hold +5.0 ps at FF; figures from the sign-off command
 eco-2,cca0b49,ECO,8,98.7,0.0,6.4,,0,,,the rehearsal on the release 1.3 base: 2 registers and 1 revision tie changed; 10 spares; 23 nets touched and rerouted (one a scan_en branch for the spare flop's SE); 0 of 1714 clock nets changed; no changed end under 6 ps of hold; make eco 5 min 21 s; figures from the ECO's own timing
+ci-14,484a6f3,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME and no other run on the machine (a layout run stood paused with SIGSTOP): exit 0 in 39 min 23 s; layout chain 11 min 16 s (eco-src and the early run among it); bench 789 s then both strength-lane builds at -O0; mutants 1882 s; coverage 2356 s from the start on its own job and the long pole

@@ -9,9 +9,9 @@ the block's shapes and timing but not the rules behind them, which are
 collected here. Ports, words and registers are described in
 doc/interface.rst.
 
-Figures below come from the release layout at the 900 MHz grade, the closing
-sign-off run close-4 (runs/release.rst), unless another run is named. Exact pin positions
-are those of its pdec.lef.
+Figures below come from the release 1.3 layout at the 900 MHz grade, the
+closing sign-off run close-6 at 72a67fc (runs/release.rst), unless another
+run is named. Exact pin positions are those of its pdec.lef.
 
 
 Views
@@ -90,12 +90,12 @@ the clock of its own domain (doc/interface.rst, Ports).
 Clock      Pin          Function    Shift      Uncertainty       Insertion, SS /
                                                 (setup, hold)     TT / FF, ps
 =========  ===========  ==========  =========  ================  ==================
-clk        north, M7    900 MHz     100 MHz    40 ps, 10 ps      141-273 / 107-204
-                                                                 / 88-168
-fab_clk    south, M7    600 MHz     100 MHz    50 ps, 50 ps      155-168 / 115-125
-                                                                 / 92-100
-rp_clk     north, M7    100 MHz     100 MHz    300 ps, 300 ps    89-110 / 68-82
-                                                                 / 55-66
+clk        north, M7    900 MHz     100 MHz    40 ps, 10 ps      153-275 / 112-202
+                                                                 / 89-164
+fab_clk    south, M7    600 MHz     100 MHz    50 ps, 50 ps      144-159 / 105-118
+                                                                 / 83-96
+rp_clk     north, M7    100 MHz     100 MHz    300 ps, 300 ps    112-136 / 84-102
+                                                                 / 68-83
 =========  ===========  ==========  =========  ================  ==================
 
 clk runs at the 900 MHz grade (1,111 ps), which the views are written for.
@@ -104,7 +104,8 @@ and the views of that grade are written by ``make views CLK_PERIOD_PS=1250``.
 Only clk's period differs between the two grades.
 
 The insertion is the shortest and longest clock path from the pin in each
-model (min_clock_tree_path and max_clock_tree_path, at an ideal edge). The
+model (min_clock_tree_path and max_clock_tree_path, rising, at an ideal
+edge). The
 early end of clk is at the clock gates, which the tree reaches early on
 purpose (runs/freeze_route.rst). The mean arrival at the registers, from
 which the port budgets count, is given under Port budgets. The chip's clock
@@ -207,15 +208,15 @@ no helper. The environment is a BUFx4_ASAP7_75t_L driver on every input and
 =========  ========  ========  ========
 Clock      SS, ps    TT, ps    FF, ps
 =========  ========  ========  ========
-clk        243.9     180.8     144.9
-fab_clk    161.8     120.1     96.4
-rp_clk     100.5     75.6      61.4
+clk        245.2     181.4     145.2
+fab_clk    151.9     111.5     88.7
+rp_clk     123.3     92.7      75.2
 =========  ========  ========  ========
 
 These are the mean register arrivals from the clock pin at each corner, with
 extracted parasitics (``make liberty-check``). For example, at SS syn_data
-may settle at its pin up to 243.9 + 500 = 743.9 ps after a rising edge at the
-clk pin, and syn_ready is valid at its pin by 1,111 + 243.9 - 500 = 854.9 ps
+may settle at its pin up to 245.2 + 500 = 745.2 ps after a rising edge at the
+clk pin, and syn_ready is valid at its pin by 1,111 + 245.2 - 500 = 856.2 ps
 after the edge that launched it.
 
 The timing models carry the block's side of every budget as arcs. Their
@@ -247,9 +248,13 @@ The environment is that of the constraints. The heavy point doubles its load
 and takes a slew that a long chip net reaches at SS. 80 ps is an index point
 of every slew axis in the models, and 20 fF stays inside every load axis,
 the shortest of which reaches 20.7 fF above its pin's capacitance. On the
-release layout every figure of the functional models agrees with the
-block's own timing within 2 ps at all three points, in both modes (largest
-1.41 ps, a clock-to-output at SS).
+release 1.3 layout every figure of the six models agrees with the block's
+own timing within 1.58 ps at all three points (a clock-to-output at SS), but
+one: the functional models state the hold of fab_wr_ready against fab_clk
+up to 5.25 ps (SS), 3.44 ps (TT) and 2.35 ps (FF) above what the block
+needs. That arc is pessimistic, so a chip top that meets it meets the
+block's own hold; the cause lies in how the model writer times the path
+through the hold cell on u_write_fifo.fab_gray[1]'s D pin (README, Open).
 
 Two causes had kept models and block apart, and both are removed in the
 layout (runs/liberty_arc.rst). The kit's full and half adders time their sum
@@ -301,8 +306,8 @@ M6 straps (0.288 um, pitch 2.7 um), as in flow/pdn.tcl.
 
 The limit is 3% of 0.70 V, 21 mV, per rail from the chip's bumps to any cell.
 The block's own static drop with the supply fed only at the strap ends is
-1.39% (9.73 mV on VSS, close-4, runs/release.rst), at the workload's power at
-900 MHz plus 1.5 mW for each SRAM. That leaves the chip grid 11.27 mV (1.61%)
+1.45% (10.1 mV on VSS, close-6, runs/release.rst), at the workload's power at
+900 MHz plus 1.5 mW for each SRAM. That leaves the chip grid 10.9 mV (1.55%)
 per rail up to the strap ends.
 
 
@@ -490,10 +495,12 @@ make harness-broken          each harness check on a damaged view, which must fa
 Open
 ----
 
-The release run (close-4, runs/release.rst) passed the sign-off command.
+The release run (close-6, runs/release.rst) passed the sign-off command.
 Open for the integrator:
 
-* Hold inside the block is met by 5.3 ps at FF. A chip's flat timing can
+* The functional models' hold of fab_wr_ready is up to 5.25 ps above the
+  block's own (Port budgets).
+* Hold inside the block is met by 5.0 ps at FF. A chip's flat timing can
   read hold inside a block a few picoseconds worse than the block alone, so
   the chip's own flat timing of the block's paths decides.
 * The SRAM views are typical only, so the SRAMs' timing at SS and FF, their

@@ -134,8 +134,12 @@ track report                    eco/track_broken_edits.json routed without
                                 1.2, 15 and 15 on the spare base (exit 1)
 ==============================  ===========================================
 
-The seven long north-south connections of eco/track_broken_edits.json were
-chosen because the router takes M7 for them. Routed with the blockages,
+Those counts are of the list's first form, which named synthesized gates of
+the spare base; from 018f671 its seven connections join spare cells, whose
+names hold from one base to the next, and on the release 1.3 base they put
+9 and 9 shapes on reserved tracks (close-6, below). The seven long
+north-south connections of eco/track_broken_edits.json were chosen because
+the router takes M7 for them. Routed with the blockages,
 their five M7 segments stood on free tracks.
 
 A base built on eight threads in a folder of its own (``make final
@@ -145,9 +149,136 @@ fingerprint check passed on it. The thread count does not change this
 layout, and the stop was seen only on a base that really differs (the
 spare base above) and on the broken copies.
 
+Rehearsal in the closing run (close-6)
+--------------------------------------
+
+Release 1.3's closing run (runs/release.rst) ran the rehearsal after the
+base's sign-off on the same build, at 72a67fc: make eco on the edit list
+that the logic half wrote from eco/rehearsal.patch, its checks and broken
+runs, and the sign-off command on eco/pdec_eco.toml. The patch is applied
+to a copy under build/eco/src and is not in the released RTL.
+
+The base matched eco/base.fingerprint::
+
+    def_sha256 62747f6db751f83ab4c5e1ed336513cc122b0f0347ff44b299d08ec3c6f108f3 matches
+    gds_sha256_undated ef35639d97a61d33fa5fbaea70f202271403e425588df584c8e71d6ec6434437 matches
+
+The edit list (build/eco/report.txt) changes two registers and one tie:
+u_regs.id_write_q is new, u_regs.rdata_q[6] reads it, and the L pin of
+u_regs.u_metal_revision_0.g_cell.u_cell leaves its net to the spare TIEHI
+beside it. 28 connections, one disconnection and nine new nets, on ten
+spare cells:
+
+==================  =====  ==============================================
+Spare kind          Used   Cells, place in um
+==================  =====  ==============================================
+NAND2x1             2      spare_c00_nand2_1 (44.3, 106.9),
+                           spare_c11_nand2_0 (41.7, 90.7)
+NOR2x1              2      spare_c09_nor2_0 (68.5, 95.0),
+                           spare_c11_nor2_1 (42.9, 90.5)
+AOI22x1             1      spare_c11_aoi22_0 (41.9, 91.5)
+INVx1               3      spare_c00_invx1_0 (45.8, 106.9),
+                           spare_c08_invx1_0 (84.5, 96.4),
+                           spare_c11_invx1_0 (43.0, 91.3)
+SDFHx1              1      spare_c11_sdfh_1 (43.8, 91.8), the new register
+TIEHIx1 (partner)   1      spare_metal_revision_0_tiehi
+==================  =====  ==============================================
+
+The cells stand in clusters c00, c08, c09 and c11, beside the register
+port's logic. No spare delay cell was needed. make eco-check proved the base
+with the list applied equal to the copy's synthesis (EQUIVALENT, with
+registers free and scan_en and scan_mode at 0).
+
+The route session held 56,626 nets (1,302,756 shapes) as fixed metal and
+routed the 23 touched nets: 479 um of wire (M2 17, M3 18, M4 129, M5 181, M6
+118, M7 14 um), with no router violation. The route check read::
+
+    eco_nets_touched 23
+    eco_nets_rerouted 23
+    eco_nets_reconnected 23
+    eco_nets_changed_off_list 0
+    eco_clock_nets 1714
+    eco_clock_nets_changed 0
+
+The 23 are the nine new nets, nine base nets that gain a pin (among them
+the address decodes, the write strobe, the core reset term, a scan_en branch
+for the spare flop's SE and the revision net, which takes the spare TIEHI's
+output once its TIELO has left it), the tie net that fed rdata_q[6]'s D,
+which loses that pin, and the four clusters' TIELO nets, whose spare inputs
+left them.
+
+Timing of the 221 ends in the fan-out of the touched nets, flow corners
+(flow/eco_hold.tcl), and the design's worst:
+
+=====================================  ===========  ===========
+Figure                                 Base         ECO
+=====================================  ===========  ===========
+changed ends, worst setup, ps          240.8        241.8
+changed ends, worst hold, ps           20.6         20.6
+design setup / hold, ps                98.7 / 6.3   98.7 / 6.4
+=====================================  ===========  ===========
+
+The ECO's views by the base's rules, against the base's views:
+
+=======  ==========================  ==========================
+Corner   func setup / hold, base     func setup / hold, ECO
+=======  ==========================  ==========================
+SS       98.7 / 19.4                 98.7 / 19.6
+TT       221.9 / 10.5                223.4 / 11.2
+FF       266.3 / 5.0                 265.8 / 4.0
+=======  ==========================  ==========================
+
+The shift views read the same hold, with 91 spare flops tied and one used.
+The ECO's track report read 0 on all six counts on its GDS and abstract, and
+the platform check 0 traces. make eco took about 4 min 40 s, from the end of
+the base's sign-off to the end of its platform check (the build's file
+times), most of it the plan's simulation and the views.
+
+The sign-off command on eco/pdec_eco.toml passed, with the frozen check
+judging the ECO's layout against the base's 6_final.def::
+
+    PASS  frozen       5 of 5 items passed, 359 s
+    PASS  slack        42 of 42 items passed, 453 s
+    PASS  equiv        6 of 6 items passed, 3257 s
+    PASS  drc          3 of 3 items passed, 3392 s
+    PASS  gatesim      24 of 24 items passed, 3623 s
+    PASS  mutants      2 of 2 items passed, 3629 s
+    PASS  ir           2 of 2 items passed, 3681 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_mb=32 bench_latency_cycles=7 synth_cells=45266 die_area_um2=36668 core_area_um2=35130 cell_area_um2=9460.5 wire_length_um=4.8722e+05 power_mw=56.305 period_ns=1.111 setup_slack_ns=0.10584 hold_slack_ns=0.005727 timed_endpoints=43708 exceptions=15 excepted_endpoints=4266 max_delays_ns=12.778
+    SIGNOFF PASS pdec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check's five kept items, base_layers, ports, pins, pin_order and
+outline, read 0 changes each. Setup at SS is the base's, +105.8 ps on the
+same path (u_col_dec.pointer[5] to u_col_dec.u_b_gate). Hold at FF reads
++5.7 ps (u_mvp_ctrl.first_l0_pic[3] to u_regs.flags_q[3]'s SI) against the
+base's +5.0 ps on scan_in[0] to u_topline.slice_enable[0]: the written
+constraints time each input port from the clk pin nearest the mean register
+arrival, and on the ECO's database that is another register
+(u_mvp_lane1.p1_difference[20] against u_context.event_left_first[58] for
+bs_ready), which moves the port ends' budgets. The ECO's views read
+4.0 ps at FF with the view sessions' own constraints; the cause of the
+difference from sign-off's 5.7 ps was not traced. The equiv check proved
+13,418 registers' next states and all 350 compared outputs equal to the
+ECO's synthesis. The bench, coverage and mutant checks ran from the ECO's
+design file, build/eco/design.json, whose sources and bench are the patched
+copy's, and passed.
+
+The broken runs of close-6 each failed as they must: the route check on a
+moved signal wire, a moved clock wire (clknet_0_u_bs_ctrl__1328_, 18 nm)
+and a cut DEF; the fingerprint on a changed DEF, a moved GDS coordinate and
+a cut GDS (a GDS with new dates passed); the edit-list steps on a spare list
+without SDFH and on a list short of its last connection; and the track
+report on eco/track_broken_edits.json routed without the blockages, which
+put 9 M7 shapes on reserved tracks at R0 and 9 mirrored. By hand, make
+eco-config-check failed on a copy of eco/pdec_eco.toml with one space added
+("is stale: run make eco-config").
+
 Not checked
 -----------
 
-The logic half's edit list, netlist and design file did not exist yet, so
-``make eco`` has not run on a real logic change and ``make eco-signoff`` has
-not run. Antennas of the rerouted nets are not checked by the stage.
+Antennas of the rerouted nets are not checked by the stage (the kit has no
+antenna rules, and the sign-off command's antenna check is not applicable).
+The spare flop that becomes a register stays off the scan chains, so the
+new register is not observed by scan. The rehearsal was signed off at the
+900 MHz grade only.

@@ -1,16 +1,31 @@
 name,figure,value
 pdec,bench_cycles_per_mb,32
 pdec,bench_latency_cycles,7
-pdec,cell_area_um2,9349.67
+pdec,cell_area_um2,9460.54
 pdec,core_area_um2,35129.9
 pdec,die_area_um2,36667.5
-pdec,excepted_endpoints,4250
+pdec,excepted_endpoints,4262
 pdec,exceptions,15
-pdec,hold_slack_ns,0.005294
+pdec,hold_slack_ns,0.004975
 pdec,max_delays_ns,12.7777
 pdec,period_ns,1.111
-pdec,power_mw,55.9458
-pdec,setup_slack_ns,0.077421
-pdec,synth_cells,45123
-pdec,timed_endpoints,43703
-pdec,wire_length_um,481675
+pdec,power_mw,56.3048
+pdec,setup_slack_ns,0.105841
+pdec,synth_cells,45192
+pdec,timed_endpoints,43706
+pdec,wire_length_um,486994
+pdec_eco,bench_cycles_per_mb,32
+pdec_eco,bench_latency_cycles,7
+pdec_eco,cell_area_um2,9460.54
+pdec_eco,core_area_um2,35129.9
+pdec_eco,die_area_um2,36667.5
+pdec_eco,excepted_endpoints,4266
+pdec_eco,exceptions,15
+pdec_eco,hold_slack_ns,0.005727
+pdec_eco,max_delays_ns,12.7777
+pdec_eco,period_ns,1.111
+pdec_eco,power_mw,56.3055
+pdec_eco,setup_slack_ns,0.105841
+pdec_eco,synth_cells,45266
+pdec_eco,timed_endpoints,43708
+pdec_eco,wire_length_um,487222

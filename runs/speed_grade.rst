@@ -129,3 +129,51 @@ the static IR drop 1.39% (9.73 mV on VSS).
 
 Not done at this grade: no RTL change was needed, so no review of one; the
 placed loop halves were not traced further than the class table.
+
+
+Release 1.3: both grades on the release commit
+----------------------------------------------
+
+The release layout (close-6 at 72a67fc, 6_final.def sha256 62747f6d...) was
+timed by the sign-off command's timing checks with the 800 MHz constraints
+(``make other-grade-timing OTHER_PERIOD_PS=1250``, four threads, run
+at-1250-13). It ran on a build of 484a6f3, whose flow is that of 72a67fc
+(the commits between change ECO scripts, documents and signoff/pending) and
+whose 6_final.def has the same digest. All eight checks passed.
+
+The 800 MHz grade was also built from the same commit in a build folder of
+its own through routing (``make CLK_PERIOD_PS=1250 final``, four threads,
+run grade-800-13, 34 min 27 s with its timing) and timed by the same eight
+checks, which all passed. Its size report, run after, misses.
+
+==========================  ============  ============  ============  ============
+Worst slack, ps             setup SS      setup TT      setup FF      hold FF
+==========================  ============  ============  ============  ============
+release layout, 900 MHz     +105.8        +219.2        +261.7        +5.0
+release layout, 800 MHz     +184.3        +333.4        +400.7        +5.0
+800 MHz build, 800 MHz      +108.7        +266.5        +342.5        +5.4
+==========================  ============  ============  ============  ============
+
+On the release layout the worst setup path at 800 MHz is fab_rd_valid into
+a read FIFO clock gate (u_read_fifo.g_read_stream.g_storage[7].u_entry_gate),
+a port path whose budget is in ps, and hold is the same as at 900 MHz
+(scan_in[0] to u_topline.slice_enable[0]'s SI). The 800 MHz build's worst
+setup path is the clock-gate enable of the co-located decompressor
+(u_col_dec.pointer[5] to u_col_dec.u_a_gate), as at 900 MHz: synthesis and
+repair stop once the longer period is met.
+
+===================================  ==============  ==============
+Size report                          release layout  800 MHz build
+===================================  ==============  ==============
+functional cells placed              49,205          49,299
+functional cells after routing       53,673          54,062 (MISS)
+spare cells                          740             740
+hold cells                           3,035           3,518
+clock buffers                        1,373           1,059
+SLVT share after routing             6.6%            1.7%
+===================================  ==============  ==============
+
+The 800 MHz build ends 162 cells over the size report's bar of 53,900, with
+483 more hold cells than the 900 MHz layout. This was not traced further:
+the release is the 900 MHz layout, which passes the 800 MHz timing, so the
+800 MHz build is not a released layout.

@@ -1,6 +1,156 @@
 Release runs
 ============
 
+Release 1.3: close-6
+--------------------
+
+The closing run of release 1.3, close-6, cloned main at 72a67fc into an
+empty folder beside the project, linked its build/ to an empty cache folder
+and ran ``make signoff`` once with an empty HOME, at the default grade
+(CLK_PERIOD_PS=1111, 900 MHz): the flow on four threads, the views three
+sessions at a time, the sign-off command on fourteen, then the ECO
+rehearsal and its sign-off (runs/eco.rst). The 800 MHz runs of
+runs/speed_grade.rst shared the machine for part of it. It took 2 h 28 min
+55 s and exited 2, since the Liberty check failed; every other project
+script passed. Its base 6_final.def has the sha256 of eco/base.fingerprint
+(62747f6d...), which the ECO stage checked, as close-5's had.
+
+The sign-off command passed on the base. From its log::
+
+    PASS  slack        42 of 42 items passed, 455 s
+    PASS  equiv        6 of 6 items passed, 1574 s
+    PASS  bench        17 of 17 items passed, 2160 s
+    PASS  coverage     3 of 3 items passed, 2464 s
+    PASS  drc          3 of 3 items passed, 2576 s
+    PASS  mutants      2 of 2 items passed, 2819 s
+    PASS  ir           2 of 2 items passed, 3026 s
+    PASS  gatesim      24 of 24 items passed, 3093 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_mb=32 bench_latency_cycles=7 synth_cells=45192 die_area_um2=36668 core_area_um2=35130 cell_area_um2=9460.5 wire_length_um=4.8699e+05 power_mw=56.305 period_ns=1.111 setup_slack_ns=0.10584 hold_slack_ns=0.004975 timed_endpoints=43706 exceptions=15 excepted_endpoints=4262 max_delays_ns=12.778
+    SIGNOFF PASS pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and on the rehearsal, eco/pdec_eco.toml::
+
+    PASS  frozen       5 of 5 items passed, 359 s
+    figures: bench_cycles_per_mb=32 bench_latency_cycles=7 synth_cells=45266 die_area_um2=36668 core_area_um2=35130 cell_area_um2=9460.5 wire_length_um=4.8722e+05 power_mw=56.305 period_ns=1.111 setup_slack_ns=0.10584 hold_slack_ns=0.005727 timed_endpoints=43708 exceptions=15 excepted_endpoints=4266 max_delays_ns=12.778
+    SIGNOFF PASS pdec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/pdec.toml -D clk_period_ps=1111 -D
+design=build/grade/design.json -j 14 --release --out build/signoff/release``
+on the same build, with an empty HOME, then passed as well, in 50 min 47 s::
+
+    PASS  slack        42 of 42 items passed, 566 s
+    PASS  equiv        6 of 6 items passed, 1193 s
+    PASS  mutants      2 of 2 items passed, 2683 s
+    PASS  ir           2 of 2 items passed, 3034 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not applicable, with the command's reasons: frozen on the base (its
+configuration freezes nothing), antenna (the kit has no antenna rules),
+rebuilt (no view is listed for it), levels (no macro is a hardened block),
+faults (none listed) and record on the two recording runs (they wrote the
+figures, runs/signoff.csv). The LVS check traced the GDS's metal and vias to
+the cells' pins, since ASAP7 has no LVS deck, and the DRC deck ran on 77 of
+the die's 384 windows.
+
+The project's scripts:
+
+======================  ==========================================================
+Script                  Result
+======================  ==========================================================
+power-sources           597 VDD and 597 VSS straps, 2,388 feed points, equal to
+                        signoff/pdec_power.toml
+congestion-report       74 overflowing edges at global route, 4 over the south
+                        SRAM row and 0 over the north row, none vertical, worst
+                        overflow 1 (DR-12; release 1.2: 120 and 7)
+views                   every view written, models one mode and corner a
+                        session; shift views with 13,277 scan flops shifting
+                        and 92 spare flops tied
+grade-check             13 of 13 values at 1,111 ps
+track-report            0 on all six counts, GDS and LEF at R0 and MY
+liberty-check           FAIL: the functional models' hold of fab_wr_ready
+                        against fab_clk is +5.25 / +3.44 / +2.35 ps over the
+                        block's own timing at SS / TT / FF (tolerance 2 ps,
+                        signoff/pending); every other figure of the six models
+                        within 1.58 ps
+platform-check          0 traces of M8, M9, V7, V8, V9 or Pad
+size-report             PASS: 53,673 functional cells after routing (bar
+                        53,900), 49,205 placed, 740 spare cells apart (AOI22x1,
+                        BUFx2, BUFx4, HB1xp67, HB4xp67, INVx1, INVx2, OAI22x1
+                        and TIELOx1 46 each, NAND2x1, NOR2x1 and SDFHx1 92
+                        each, TIEHIx1 50), 3,035 hold cells, 1,373 clock
+                        buffers, SLVT 6.6%
+spare-map               46 clusters, none in the band; reach 17.5 um outside
+                        the SRAM rows, 20.8 um beside the staging pair, 53.1 um
+                        for 5 registers in the top-line channels; each
+                        revision cell's TIEHI 0.22 to 0.76 um away
+scan-sim                SCAN PASS: 10 chains, 13,277 flops, 0 wrong; 92 spare
+                        flops off the chains
+reset-sim               RESET PASS on the RTL and the netlist
+harness                 every check at R0 and MY (pins, tracks, straps, timing
+                        in both modes at SS and FF)
+eco                     the rehearsal's stage: 23 nets rerouted, none off the
+                        list, no clock net changed, track report and platform
+                        check 0 (runs/eco.rst)
+eco-check               EQUIVALENT
+eco-config-check        eco/pdec_eco.toml is what make eco-config writes
+the -broken runs        each failed on its damaged input, as it must
+======================  ==========================================================
+
+Figures against release 1.2 (close-4), from the sign-off command and the
+size report:
+
+=====================================  ===============  ===============
+Figure                                 close-4 (1.2)    close-6 (1.3)
+=====================================  ===============  ===============
+setup slack, func SS                   +77.4 ps         +105.8 ps
+hold slack, FF (func and shift)        +5.3 ps          +5.0 ps
+hold cells after routing               3,411            3,035
+clock buffers after routing            1,083            1,373
+global-route overflow edges, total     120              74
+and over the south SRAM row            7                4
+reserved-track and track reports       0                0
+static IR drop, worst rail             1.39% (9.73 mV)  1.45% (10.1 mV)
+power at the workload, TT              55.95 mW         56.31 mW
+SLVT share after routing               6.7%             6.6%
+functional cells after routing         53,711           53,673
+(bar 53,900)
+spare cells                            none             740
+synthesized cells                      45,123           45,192
+=====================================  ===============  ===============
+
+The clock tree took the 92 spare flops as sinks; on run spares-1 they alone
+brought 104 more leaf buffers, and the rest of the 290 more clock buffers
+was not traced. Setup rose with
+the ID register's synthesis (+84.2 ps on run spares-2) and the narrower
+spare band (+105.8 ps on spares-3), runs/spares.rst.
+The worst setup path is the co-located decompressor's clock-gate enable
+(u_col_dec.pointer[5] to u_col_dec.u_b_gate), and the worst hold end at FF is
+scan_in[0] to u_topline.slice_enable[0]'s SI, a port end.
+
+Release 1.3: close-5, cut off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An earlier closing run, close-5, cloned d606c02 and ran ``make signoff`` the
+same way. Its base layout is the one above (the same 6_final.def digest), and
+its base sign-off gave SIGNOFF PASS with the same figures. Two of the ECO
+scripts failed on it, and both were fixed before close-6:
+
+* eco-check: with the used spare flop's SE on a scan_en branch, the prover
+  found no relation between any registers and gave no verdict
+  (INCONCLUSIVE). The copy that it reads now takes SE from the flop's own
+  tied SI, both 0 while scan_en is held at 0 (484a6f3).
+* eco-track-report-broken: its edit list named synthesized gates of an
+  earlier base (``_15775_`` has no pin A on the 1.3 base). It now joins
+  spare cells, whose names hold from one base to the next (018f671).
+
+The machine was shut down while close-5's rehearsal sign-off ran, so that
+run has no verdict, and its build folder was lost. Nothing of close-5 is
+quoted elsewhere.
+
+
 Release 1.2: close-4
 --------------------
 

@@ -69,6 +69,6 @@ spares-3,11b6cfa,final,8,105.8,0.0,0.2,74,0,,53659,the south band stops 10 um be
 spares-4,ec9109d,final,8,105.8,0.0,5.0,74,0,,53673,the hold ECO aims 12 ps on ends fed from input ports (22 delay cells; 16 of the ends from ports); signoff --only slack setup +105.8 ps and hold +5.0 ps at FF; figures from the sign-off command
 eco-2,cca0b49,ECO,8,98.7,0.0,6.4,,0,,,the rehearsal on the release 1.3 base: 2 registers and 1 revision tie changed; 10 spares; 23 nets touched and rerouted (one a scan_en branch for the spare flop's SE); 0 of 1714 clock nets changed; no changed end under 6 ps of hold; make eco 5 min 21 s; figures from the ECO's own timing
 ci-14,484a6f3,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME and no other run on the machine (a layout run stood paused with SIGSTOP): exit 0 in 39 min 23 s; layout chain 11 min 16 s (eco-src and the early run among it); bench 789 s then both strength-lane builds at -O0; mutants 1882 s; coverage 2356 s from the start on its own job and the long pole
-close-6,72a67fc,final,8,105.8,0.0,5.0,74,0,19595.1,53673,make signoff on a clean clone with an empty build and HOME at 900 MHz (2 h 28 min 55 s; exit status 2): base SIGNOFF PASS (28 checks); rehearsal SIGNOFF PASS (pdec_eco; 29 checks with frozen 5 of 5; 10 spares; 23 nets rerouted; 0 clock nets changed; hold +5.7 ps); every project script passed but liberty-check (fab_wr_ready hold up to +5.25 ps over the block's timing; signoff/pending); 6_final.def equals eco/base.fingerprint; 740 spare cells; IR 1.45%; power 56.31 mW (runs/release.rst)
+close-6,72a67fc,final,8,105.8,0.0,5.0,74,0,19595.1,53673,make signoff on a clean clone with an empty build and HOME at 900 MHz (2 h 28 min 55 s; exit status 2): base SIGNOFF PASS (28 checks); rehearsal SIGNOFF PASS (pdec_eco; 29 checks with frozen 5 of 5; 10 spares; 23 nets rerouted; 0 clock nets changed; hold +5.7 ps); every project script passed but liberty-check (fab_wr_ready hold up to +5.25 ps over the block's timing; signoff/pending); 6_final.def equals eco/base.fingerprint; 740 spare cells; IR 1.45%; power 56.31 mW; release run SIGNOFF PASS (29 checks; record 17 of 17; 50 min 47 s) (runs/release.rst)
 at-1250-13,484a6f3,final,8,184.3,0.0,5.0,,,,53673,the release layout (6_final.def sha256 62747f6d...) timed by the sign-off command's timing checks with the 800 MHz design file and period: all eight pass; setup +184.3 ps (func SS; fab_rd_valid); hold +5.0 ps (FF) (runs/speed_grade.rst)
 grade-800-13,72a67fc,final,8,108.7,0.0,5.4,,,,54062,the 800 MHz grade built through routing in its own folder (make CLK_PERIOD_PS=1250 final; 34 min 27 s with timing): the sign-off command's eight timing checks pass; setup +108.7 ps (func SS); hold +5.4 ps (FF); size report MISS: 54062 functional cells after routing against the bar of 53900 (3518 hold cells) (runs/speed_grade.rst)

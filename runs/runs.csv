@@ -72,3 +72,4 @@ ci-14,484a6f3,placement,8,,,,,,,,.ci/run on a clean clone with an empty HOME and
 close-6,72a67fc,final,8,105.8,0.0,5.0,74,0,19595.1,53673,make signoff on a clean clone with an empty build and HOME at 900 MHz (2 h 28 min 55 s; exit status 2): base SIGNOFF PASS (28 checks); rehearsal SIGNOFF PASS (pdec_eco; 29 checks with frozen 5 of 5; 10 spares; 23 nets rerouted; 0 clock nets changed; hold +5.7 ps); every project script passed but liberty-check (fab_wr_ready hold up to +5.25 ps over the block's timing; signoff/pending); 6_final.def equals eco/base.fingerprint; 740 spare cells; IR 1.45%; power 56.31 mW; release run SIGNOFF PASS (29 checks; record 17 of 17; 50 min 47 s) (runs/release.rst)
 at-1250-13,484a6f3,final,8,184.3,0.0,5.0,,,,53673,the release layout (6_final.def sha256 62747f6d...) timed by the sign-off command's timing checks with the 800 MHz design file and period: all eight pass; setup +184.3 ps (func SS; fab_rd_valid); hold +5.0 ps (FF) (runs/speed_grade.rst)
 grade-800-13,72a67fc,final,8,108.7,0.0,5.4,,,,54062,the 800 MHz grade built through routing in its own folder (make CLK_PERIOD_PS=1250 final; 34 min 27 s with timing): the sign-off command's eight timing checks pass; setup +108.7 ps (func SS); hold +5.4 ps (FF); size report MISS: 54062 functional cells after routing against the bar of 53900 (3518 hold cells) (runs/speed_grade.rst)
+ci-15,96dc798,placement,8,,,,,,,,.ci/run on a clean clone of the release 1.3 documents with an empty HOME and no other run on the machine: exit 0 in 42 min 28 s; layout chain 10 min 42 s; bench 808 s; mutants 1954 s; coverage 2541 s

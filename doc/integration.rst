@@ -105,9 +105,8 @@ Only clk's period differs between the two grades.
 
 The insertion is the shortest and longest clock path from the pin in each
 model (min_clock_tree_path and max_clock_tree_path, rising, at an ideal
-edge). The
-early end of clk is at the clock gates, which the tree reaches early on
-purpose (runs/freeze_route.rst). The mean arrival at the registers, from
+edge). The early end of clk is at the clock gates, which the tree reaches
+early on purpose (runs/freeze_route.rst). The mean arrival at the registers, from
 which the port budgets count, is given under Port budgets. The chip's clock
 tree must balance against these figures, and the chip adds its own
 uncertainty.

@@ -252,13 +252,14 @@ The frozen check's five kept items, base_layers, ports, pins, pin_order and
 outline, read 0 changes each. Setup at SS is the base's, +105.8 ps on the
 same path (u_col_dec.pointer[5] to u_col_dec.u_b_gate). Hold at FF reads
 +5.7 ps (u_mvp_ctrl.first_l0_pic[3] to u_regs.flags_q[3]'s SI) against the
-base's +5.0 ps on scan_in[0] to u_topline.slice_enable[0]: the written
-constraints time each input port from the clk pin nearest the mean register
-arrival, and on the ECO's database that is another register
-(u_mvp_lane1.p1_difference[20] against u_context.event_left_first[58] for
-bs_ready), which moves the port ends' budgets. The ECO's views read
-4.0 ps at FF with the view sessions' own constraints; the cause of the
-difference from sign-off's 5.7 ps was not traced. The equiv check proved
+base's +5.0 ps on scan_in[0] to u_topline.slice_enable[0]. The ECO's written
+constraints (build/eco/views/pdec.sdc) time the input ports from another
+reference register than the base's (u_mvp_lane1.p1_difference[20] against
+u_context.event_left_first[58] for bs_ready), the clk pin nearest the mean
+register arrival on each database, which may move the port ends' budgets;
+that this is why sign-off's port end moved was not confirmed. The ECO's
+views read 4.0 ps at FF with the view sessions' own constraints, and the
+cause of the difference from sign-off's 5.7 ps was not traced either. The equiv check proved
 13,418 registers' next states and all 350 compared outputs equal to the
 ECO's synthesis. The bench, coverage and mutant checks ran from the ECO's
 design file, build/eco/design.json, whose sources and bench are the patched

@@ -73,3 +73,5 @@ close-6,72a67fc,final,8,105.8,0.0,5.0,74,0,19595.1,53673,make signoff on a clean
 at-1250-13,484a6f3,final,8,184.3,0.0,5.0,,,,53673,the release layout (6_final.def sha256 62747f6d...) timed by the sign-off command's timing checks with the 800 MHz design file and period: all eight pass; setup +184.3 ps (func SS; fab_rd_valid); hold +5.0 ps (FF) (runs/speed_grade.rst)
 grade-800-13,72a67fc,final,8,108.7,0.0,5.4,,,,54062,the 800 MHz grade built through routing in its own folder (make CLK_PERIOD_PS=1250 final; 34 min 27 s with timing): the sign-off command's eight timing checks pass; setup +108.7 ps (func SS); hold +5.4 ps (FF); size report MISS: 54062 functional cells after routing against the bar of 53900 (3518 hold cells) (runs/speed_grade.rst)
 ci-15,96dc798,placement,8,,,,,,,,.ci/run on a clean clone of the release 1.3 documents with an empty HOME and no other run on the machine: exit 0 in 42 min 28 s; layout chain 10 min 42 s; bench 808 s; mutants 1954 s; coverage 2541 s
+close-5,d606c02,final,8,105.8,0.0,5.0,74,0,19595.1,53673,make signoff on a clean clone; cut off when the machine shut down during the rehearsal's sign-off (no verdict there; build lost): base SIGNOFF PASS with close-6's figures; liberty-check failed (fab_wr_ready hold); eco-check INCONCLUSIVE (fixed in 484a6f3) and eco-track-report-broken stopped on a gate name of an older base (fixed in 018f671) (runs/release.rst)
+lib-hold-13,484a6f3,final,8,,,,,,,53673,make liberty-check on the release 1.3 layout: LIBERTY FAIL on fab_wr_ready hold only (+5.25 ps SS; +3.44 TT; +2.35 FF); scratch sessions: no end needs the model's 10.24 ps; with hold7115's arcs disabled the model equals the block within 0.01 ps; listed in signoff/pending (runs/views.rst)

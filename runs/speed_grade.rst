@@ -159,8 +159,9 @@ a read FIFO clock gate (u_read_fifo.g_read_stream.g_storage[7].u_entry_gate),
 a port path whose budget is in ps, and hold is the same as at 900 MHz
 (scan_in[0] to u_topline.slice_enable[0]'s SI). The 800 MHz build's worst
 setup path is the clock-gate enable of the co-located decompressor
-(u_col_dec.pointer[5] to u_col_dec.u_a_gate), as at 900 MHz: synthesis and
-repair stop once the longer period is met.
+(u_col_dec.pointer[5] to u_col_dec.u_a_gate), the same kind of path as at
+900 MHz; its slack is near the 900 MHz layout's, presumably because synthesis
+and repair work to the longer period, which was not traced.
 
 ===================================  ==============  ==============
 Size report                          release layout  800 MHz build

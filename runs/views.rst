@@ -389,3 +389,42 @@ recorded again.
 
 Not changed: the clock gates' enable checks in shift mode, which a held SE
 pin also makes moot, stay timed. Both sides agree on them within 0.04 ps.
+
+
+Release 1.3: the hold of fab_wr_ready
+-------------------------------------
+
+On the release 1.3 layout (6_final.def sha256 62747f6d..., a build of
+484a6f3 and the closing run close-6 at 72a67fc, whose slow functional
+models are byte-identical) the Liberty check fails on one arc (run lib-hold-13)::
+
+    func SS ideal fab_wr_ready fab_clk hold rise: differs by +5.25 ps
+    func SS ideal fab_wr_ready fab_clk hold fall: differs by +4.60 ps
+    func TT heavy fab_wr_ready fab_clk hold rise: differs by +3.44 ps
+    func FF ideal fab_wr_ready fab_clk hold fall: differs by +2.35 ps
+
+15 figures are over the tolerance, all of them this arc, at all three
+points of the slow and typical corners and on the fall edge at FF. The
+shift models and every other figure of the functional models agree within
+1.58 ps. The slow model states 10.24 ps (rise) and 19.41 ps (fall) at ideal
+edges where the block's own timing needs 4.995 and 14.811 ps, both at
+u_write_fifo.fab_gray[1], whose D pin is fed by the hold cell hold7115
+(HB3xp67, 51.6 ps at SS) behind an AO32; the path's max-delay branch runs
+through another hold cell (hold6492, HB4xp67) into the same AO32.
+
+Scratch sessions at SS on the routed database, with the check's own
+constraints, were run by hand (not committed):
+
+* Writing the model in a session of its own gave 10.24 / 19.41 ps again,
+  and with every derate removed -5.77 ps against the block's -11.29 ps, so
+  the derates are not the cause.
+* Listing every end from fab_wr_ready (154 of them, rise and fall) found no
+  end whose hold needs 10.24 ps.
+* With hold7115's arcs disabled, the model states 2.89 / 12.51 ps, equal to
+  the block's next ends (u_write_fifo.g_write_stream.stream_open rise,
+  2.891 ps; g_write_stream.out_valid fall, 12.511 ps) within 0.01 ps.
+
+So the difference lies in how the model writer times the one path through
+hold7115, which was not traced further. It is pessimistic: a chip top that
+meets the model's hold meets the block's. The miss stands in
+signoff/pending, and the layout was not changed for it.

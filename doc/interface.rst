@@ -150,8 +150,8 @@ modulo 16 for its table entry and passed on unchanged in the motion beat, so
 an index of 16 or more, which only a broken stream has, reads the position 16
 below it.
 
-Part 0 always starts a new slice start and abandons an unfinished one without
-a flag. Part 1 that does not follow part 0, and parts 2 to 7, are dropped and
+Part 0 starts a new slice start and abandons an unfinished one without a
+flag, unless it is dropped (see Malformed streams). Part 1 that does not follow part 0, and parts 2 to 7, are dropped and
 set STATUS.syntax. A header after part 0 and before part 1 is dropped and sets
 STATUS.syntax. In a B slice, the picture ID of the list 1 entry at position 0
 must equal the picture's col_pic_id, otherwise STATUS.col_list is set when
@@ -285,11 +285,13 @@ Words that break the order above are dropped and set STATUS.syntax:
 * a header while a macroblock still expects words, and a header after a
   picture start that no complete slice start has followed yet;
 * a slice part inside a macroblock or outside a picture, part 1 out of
-  order, or a part number above 1 (part 0 always starts a new slice start and
-  abandons an unfinished one without a flag);
+  order, a part number above 1, or part 0 with slice_type 3 (any other part 0
+  starts a new slice start and abandons an unfinished one without a flag);
 * a header whose mb_type or sub_mb_type is outside its slice type's tables, a
-  skip in an I slice, slice_type 3, or a macroblock address of width x height
-  or more.
+  skip in an I slice, or a macroblock address of width x height or more.
+
+A dropped word changes nothing but STATUS.syntax, so the words after it are
+judged as if it had not been sent.
 
 A picture start abandons a macroblock that still expects words. It is taken
 only once the block words of that macroblock taken ahead of their slots have
@@ -325,7 +327,10 @@ next macroblock's first block word, which is taken at the edge its slot
 begins, 2 cycles after the last block's slot. A picture start still waits for
 its bank's commit. A header whose macroblock has a direct quadrant waits for
 its staging entry, so the first such macroblock of a picture waits for the
-start of the co-located stream. A slice start after an intra macroblock whose
+start of the co-located stream. The direct macroblocks that open a picture
+keep their slots when the stream's first beats already wait in the read FIFO
+and the picture before ended at its last macroblock. After a picture cut
+short by a picture start, such a macroblock can start a cycle late. A slice start after an intra macroblock whose
 header waits for its slot waits until that macroblock's first slot, which
 costs no cycle.
 
@@ -472,9 +477,10 @@ Tables and banks
 
 The register port reaches two banks of tables in the core domain. Software
 fills the bank that no picture uses and then sets its commit bit. A picture
-start on that bank is then taken. The bank's commit bit clears when the last
-beat of that picture (motion, intra, strength and write-stream trailer) has
-left pdec, and STATUS.free shows it. A write to a table or PICTURE register of
+start on that bank is then taken. Banks are released in picture order: the
+bank's commit bit clears once the last beat of that picture (motion, intra,
+strength and write-stream trailer), and of every picture before it, has left
+pdec, and STATUS.free shows it. A write to a table or PICTURE register of
 a committed bank is refused and sets STATUS.refused.
 
 Registers
@@ -589,20 +595,27 @@ rst_n       Clears the tables, commit bits, status, all context and every
             writes that have not reached the tables are lost, and a read that
             has not been acknowledged is answered after the reset.
 fab_rst_n   Resets both FIFOs. fab_rd_ready and fab_wr_valid fall with the
-            pin, which withdraws an offered write beat. A read stream that was
-            started and not ended gives intra entries from the first
-            macroblock not wholly read, and beats up to and including the next
-            beat marked last are discarded, without STATUS.stream. If the
-            write stream was open at the port, it is closed with one aborted
-            trailer, and the rest of every reference picture started before
-            the reset writes nothing.
+            pin, which withdraws an offered write beat. Read beats that the
+            port took before the pin stay in the read FIFO and are decoded as
+            usual, so a cut read stream gives intra entries from the first
+            macroblock that they do not hold wholly, and beats up to and
+            including the next beat marked last are discarded, without
+            STATUS.stream. The read port opens again only once the
+            decompressor has taken those beats. If the write stream was open
+            at the port, it is closed with one aborted trailer, and the rest
+            of every reference picture started (its picture start taken from
+            the link, after its bank's commit) before the reset writes
+            nothing.
 rp_rst_n    Drops the access in flight. rp_ack falls with the pin. Writes
             already acknowledged still take effect, and the tables keep their
-            contents.
+            contents. A write counts as acknowledged once rp_ack has risen for
+            it.
 ==========  ==================================================================
 
 Both halves of each FIFO restart together after a reset, through a
-handshake between them that takes about 20 core cycles after the pin rises.
+handshake between them that takes about 20 core cycles after the pin rises,
+or after the decompressor has taken the read beats left in the FIFO if that
+comes later.
 At power-up rst_n and fab_rst_n must be asserted together.
 
 No port accepts a transfer while the logic behind it is in reset. For a

@@ -191,8 +191,10 @@ records, so the entry is ready just in time only because the decompressor
 takes the stream's first beat on the edge it accepts the picture, and because
 an entry written into an empty staging ring loads the head register on the
 same edge rather than two edges later through the SRAM. That holds when the
-stream's first beats already wait in the read FIFO, as in the workload run. A
-fabric that starts the stream later adds its own latency to that macroblock.
+stream's first beats already wait in the read FIFO and the picture before
+ended at its last macroblock, as in the workload run (doc/interface.rst, Word
+order, acceptance and timing). A fabric that starts the stream later adds its
+own latency to that macroblock.
 
 Slice state is double-buffered. The spare copy takes the slice start, and the
 current copy loads from it at the first slot of the slice's first macroblock.
@@ -410,9 +412,9 @@ rp_clk domain. Writes are posted into a four-entry queue. The picture
 parameters and the list 0 and list 1 tables (32 entries each, with picture ID,
 long-term flag and, for list 0, DistScaleFactor) live in the core domain in two
 banks. Software fills the bank that no picture uses, then sets its commit bit.
-A picture start on an uncommitted bank holds syn_ready low until the commit. A
-bank is released when the last beat of its picture has left every unit, and a
-write to a committed bank is refused and flagged. Tables therefore change once
+A picture start on an uncommitted bank holds syn_ready low until the commit.
+Banks are released in picture order, each once the last beat of its picture
+has left every unit, and a write to a committed bank is refused and flagged. Tables therefore change once
 a picture, and a 22-macroblock slice needs no register traffic at all.
 
 The read-only ID register gives the block code, the release and the metal

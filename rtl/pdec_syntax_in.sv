@@ -441,6 +441,8 @@ module pdec_syntax_in
   logic header_take;
   logic slice_drop;
   logic slice_accept;
+  logic picture_ready;
+  logic picture_end;
   logic picture_take;
   logic intra_take;
   logic drop;
@@ -477,11 +479,15 @@ module pdec_syntax_in
   assign slice_accept = link_slice && !slice_drop
                         && !(link_part == 3'd0 && (spare_claimed || divide_busy || part0_step));
 
-  // A macroblock that a picture start cuts off must first issue the words it
-  // has taken ahead of their slots, so that every taken block word gives a beat.
-  assign picture_take = link_picture && commit[link_data[124]] && !next_picture_started && !col_pic_valid
-                        && !count_busy && !divide_busy && !part0_step && !spare_claimed
-                        && !(mb_open && early_waiting);
+  // A picture start ends the picture before it and abandons an open macroblock
+  // without waiting for its own bank's commit or for a held record to start,
+  // because a record that opens a slice or picture starts only once abandoned.
+  // A macroblock that it cuts off must first issue the words it has taken ahead
+  // of their slots, so that every taken block word gives a beat.
+  assign picture_ready = link_picture && !col_pic_valid && !count_busy && !divide_busy && !part0_step
+                         && !(mb_open && early_waiting);
+  assign picture_end = picture_ready && picture_live;
+  assign picture_take = picture_ready && commit[link_data[124]] && !next_picture_started && !spare_claimed;
 
   assign intra_take = link_intra && record_valid && record_intra_wait;
 
@@ -622,7 +628,7 @@ module pdec_syntax_in
       pic_open <= picture_take;
       col_enc_pic_valid <= picture_take;
       flag_width <= picture_take && link_data[123];
-      picture_cut <= picture_take && picture_live;
+      picture_cut <= picture_end;
       picture_ended <= header_take && decoded.pic_last;
       drain_add <= picture_cut ? entries_left
                  : (picture_ended && entries_left != '0) ? entries_left - 19'd1 : '0;
@@ -635,7 +641,7 @@ module pdec_syntax_in
       if (picture_take || header_take) begin
         picture_empty <= picture_take;
       end
-      if (picture_take || (header_take && decoded.pic_last)) begin
+      if (picture_take || picture_end || (header_take && decoded.pic_last)) begin
         picture_live <= picture_take;
       end
       if (picture_take) begin
@@ -916,7 +922,7 @@ module pdec_syntax_in
 
   // A picture start abandons a macroblock that still expects words; it runs its
   // remaining slots without them.
-  assign abandon = picture_take && mb_open;
+  assign abandon = picture_ready && mb_open;
 
   pdec_clock_gate u_gate_record (
     .clk(clk),
@@ -1091,8 +1097,8 @@ module pdec_syntax_in
       close_serial <= '0;
     end
     else begin
-      close_valid <= (header_take && decoded.pic_last) || (picture_take && picture_live);
-      close_empty <= picture_take && picture_live && picture_empty;
+      close_valid <= (header_take && decoded.pic_last) || picture_end;
+      close_empty <= picture_end && picture_empty;
       close_serial <= header_take ? serial : latest_serial;
     end
   end

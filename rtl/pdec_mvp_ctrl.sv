@@ -1423,10 +1423,14 @@ module pdec_mvp_ctrl
   logic [1:0] fire_quadrant;
 
   // A quadrant's results stay until the macroblock that uses them is past P2 there.
+  // An abandoned macroblock frees them all at once, because its stripped direct
+  // quadrants never reach P1, and one issued before the cut has read its results
+  // before the engine can write again.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       if (record_next_valid) allowed[q] = !record_next.direct[q];
-      else allowed[q] = !record.direct[q] || consumed[q] || !record.slice_b;
+      else allowed[q] = !record.direct[q] || consumed[q] || !record.slice_b
+                        || record_abandoned || record.abandoned;
     end
   end
 

@@ -636,6 +636,7 @@ module pdec
     .rp_clk(rp_clk),
     .rp_rst_n(rp_domain_rst_n),
     .core_rst_n(rp_port_core_rst_n),
+    .core_seen_rst_n(core_seen_in_rp_rst_n),
     .scan_en(scan_en),
     .rp_req(rp_req),
     .rp_ack_core(rp_ack_core),

@@ -7,10 +7,12 @@
 // held while reg_req is high and reg_rdata taken while the acknowledge is high.
 // core_rst_n is the core reset synchronized into rp_clk, so it reaches this
 // side two or three edges after the core has cleared its read data.
+// core_seen_rst_n falls with the core reset pin and rises before core_rst_n.
 module pdec_regport (
   input  logic rp_clk,
   input  logic rp_rst_n,
   input  logic core_rst_n,
+  input  logic core_seen_rst_n,
   input  logic scan_en,
 
   input  logic rp_req,
@@ -33,11 +35,12 @@ module pdec_regport (
   // A register-port reset drops the access at the front end only. Writes in
   // the queue were acknowledged already, so they go on unless the core resets.
   // A core reset empties the queue and the crossing but leaves the front end,
-  // so an access taken before it keeps its acknowledge and a read still
-  // waiting is sent again once the core is back.
+  // so an access acknowledged before the port closes keeps its acknowledge
+  // and a read still waiting is sent again once the core is back.
   logic accept;
   logic read_wait_q;
   logic ack_q;
+  logic ack_shown_q;
   logic read_live_q;
   logic read_capture;
   logic read_done;
@@ -55,7 +58,7 @@ module pdec_regport (
       ack_q <= 1'b0;
     end else begin
       if (ack_q) begin
-        ack_q <= rp_req;
+        ack_q <= rp_req && (core_rst_n || ack_shown_q);
       end else if (enqueue || read_done) begin
         ack_q <= 1'b1;
       end
@@ -75,6 +78,15 @@ module pdec_regport (
       read_live_q <= 1'b0;
     end else if (start_read) begin
       read_live_q <= 1'b1;
+    end
+  end
+
+  // An acknowledge set on the edge that closes the port was never shown, so
+  // we drop it while the port is closed and take the access again once it
+  // opens. One shown before the port closed stays until rp_req falls.
+  always_ff @(posedge rp_clk) begin
+    if (core_rst_n) begin
+      ack_shown_q <= ack_q;
     end
   end
 
@@ -195,8 +207,11 @@ module pdec_regport (
 
   assign read_done = confirm_q && (confirm_count_q == CONFIRM_LAST) && core_rst_n;
 
-  always_ff @(posedge rp_clk) begin
-    if (!core_rst_n) begin
+  // The request falls with the core reset pin and stays low until the port
+  // has closed, because a short rst_n releases the core before then and the
+  // core would take a write from the queue that the reset is about to empty.
+  always_ff @(posedge rp_clk or negedge core_seen_rst_n) begin
+    if (!core_seen_rst_n) begin
       request_q <= 1'b0;
     end else if (load) begin
       request_q <= 1'b1;

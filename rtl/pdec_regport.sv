@@ -176,7 +176,12 @@ module pdec_regport (
     .data_out(acknowledged)
   );
 
-  assign crossing_idle = core_rst_n && !request_q && !acknowledged;
+  // Nothing new crosses from the first edge after the core reset pin until
+  // the port has closed and opened again, because a short rst_n releases the
+  // core before the port closes, and the core would take a write from the
+  // queue that the close is about to empty. A request already high at the pin
+  // is held off by the core's settle.
+  assign crossing_idle = core_rst_n && core_seen_rst_n && !request_q && !acknowledged;
   assign dequeue = crossing_idle && (queue_count_q != 3'd0);
   assign start_read = crossing_idle && (queue_count_q == 3'd0) && read_wait_q && !read_live_q;
   assign load = dequeue || start_read;
@@ -207,11 +212,8 @@ module pdec_regport (
 
   assign read_done = confirm_q && (confirm_count_q == CONFIRM_LAST) && core_rst_n;
 
-  // The request falls with the core reset pin and stays low until the port
-  // has closed, because a short rst_n releases the core before then and the
-  // core would take a write from the queue that the reset is about to empty.
-  always_ff @(posedge rp_clk or negedge core_seen_rst_n) begin
-    if (!core_seen_rst_n) begin
+  always_ff @(posedge rp_clk) begin
+    if (!core_rst_n) begin
       request_q <= 1'b0;
     end else if (load) begin
       request_q <= 1'b1;

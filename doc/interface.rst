@@ -587,7 +587,10 @@ rst_n       Clears the tables, commit bits, status, all context and every
             fab_rd_ready and rp_ack fall after the second or third rising edge
             of their own clock that follows the pin, and the write port stops
             taking beats from its FIFO at that edge. Transfers on those ports
-            until then count as before the reset. The fab_wr beat on offer at
+            until then count as before the reset. A register access
+            acknowledged before the port closed is not performed again if
+            rp_req is still high when the port opens, and rp_ack is then high
+            again until rp_req falls. The fab_wr beat on offer at
             that edge is held until taken, and if the write stream is then
             open it is closed with an aborted trailer. If a read stream is
             open at the port when fab_rd_ready falls, beats up to and

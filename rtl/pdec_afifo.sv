@@ -155,7 +155,7 @@ module pdec_afifo #(
     case (core_state)
       CORE_SETTLE: begin
         if (settle_count == SETTLE_LAST) begin
-          core_state_next = FABRIC_READS ? CORE_WAIT : CORE_DRAIN;
+          core_state_next = (FABRIC_READS || reset_pending) ? CORE_WAIT : CORE_DRAIN;
         end
       end
       CORE_DRAIN: begin
@@ -195,11 +195,14 @@ module pdec_afifo #(
     endcase
   end
 
+  // A fabric reset that cuts the handshake can leave one pointer cleared and
+  // the other not, and one during a core reset finds only stale words, so in
+  // both cases the core half skips the drain and runs the handshake again.
   always_ff @(posedge core_clk) begin
     if (!core_fab_rst_n) begin
       core_state <= CORE_SETTLE;
       settle_count <= '0;
-      reset_pending <= 1'b0;
+      reset_pending <= reset_pending || request || core_reset_seen;
       request <= 1'b0;
     end else begin
       core_state <= core_state_next;

@@ -155,7 +155,7 @@ module pdec_afifo #(
     case (core_state)
       CORE_SETTLE: begin
         if (settle_count == SETTLE_LAST) begin
-          core_state_next = (FABRIC_READS || reset_pending) ? CORE_WAIT : CORE_DRAIN;
+          core_state_next = (FABRIC_READS || reset_pending || core_reset_seen) ? CORE_WAIT : CORE_DRAIN;
         end
       end
       CORE_DRAIN: begin
@@ -196,8 +196,9 @@ module pdec_afifo #(
   end
 
   // A fabric reset that cuts the handshake can leave one pointer cleared and
-  // the other not, and one during a core reset finds only stale words, so in
-  // both cases the core half skips the drain and runs the handshake again.
+  // the other not, and a core reset during a fabric reset or its settle finds
+  // only stale words, so in these cases the core half skips the drain and
+  // runs the handshake again.
   always_ff @(posedge core_clk) begin
     if (!core_fab_rst_n) begin
       core_state <= CORE_SETTLE;
@@ -211,7 +212,7 @@ module pdec_afifo #(
       end
       if (core_state_next == CORE_REQUEST) begin
         reset_pending <= 1'b0;
-      end else if (core_state == CORE_DROP && core_reset_seen) begin
+      end else if ((core_state == CORE_DROP || core_state == CORE_SETTLE) && core_reset_seen) begin
         reset_pending <= 1'b1;
       end
       request <= (core_state_next == CORE_REQUEST) || (core_state_next == CORE_HELD);

@@ -286,12 +286,18 @@ def plan(arguments):
     models = load_models(arguments.liberty, base_synth, new_synth, routed)
     prefix = arguments.spare_prefix
 
-    # Tie cells that change kind by instance name are tie reconnections: the
-    # base is simulated with the new kind's value there.
+    # Metal revision tie cells that change kind are tie reconnections: the
+    # base is simulated with the new kind's value there. Only the revision
+    # wrappers keep their names through synthesis. Any other tie cell of the
+    # new netlist is ordinary logic, even where synthesis gave its number to
+    # another cell of the base.
     ties = []
     override = {}
     for instance, (master, _) in new_synth.cells.items():
         if not master.startswith("TIE") or instance not in base_synth.cells:
+            continue
+        match = REVISION.match(instance)
+        if not match:
             continue
         base_master = base_synth.cells[instance][0]
         if base_master == master:
@@ -302,9 +308,6 @@ def plan(arguments):
             raise EcoError(f"tie cell {instance} is not in the routed base")
         value = 1 if master.startswith("TIEHI") else 0
         override[instance] = value
-        match = REVISION.match(instance)
-        if not match:
-            raise EcoError(f"tie cell {instance} changes kind but is no metal revision bit")
         partner = f"{prefix}metal_revision_{match.group('bit')}_{'tiehi' if value else 'tielo'}"
         if partner not in routed.cells:
             raise EcoError(f"no partner tie cell {partner} beside {instance} in the routed base")

@@ -475,7 +475,10 @@ port closes from a register at its own clock edge, and the FIFO half or
 register queue behind it takes the reset at that edge (DR-17). A core reset
 therefore closes fab_rd_ready and rp_ack at the second or third edge of their
 own clock, and no port accepts a transfer while the logic behind it is in
-reset.
+reset. A short rst_n releases the core before the register port closes, so
+the register queue sends nothing to the core from the first rp_clk edge after
+the rst_n pin until its port opens again, and an access that the port samples
+on its closing edge is taken again once it opens.
 
 
 Timing budgets

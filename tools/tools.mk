@@ -32,11 +32,16 @@ endef
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
 	*DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
+# The router's own option that lets its tree builder copy clock gates, so
+# that each copy hangs from the branch of its registers' neighbours
+# (runs/gate_copies.rst). flow/config.mk adds it to the tree's arguments.
+LAYOUT_CTS_OPTIONS = -clone_clock_gates
+
 # $(call layout,DESIGN_CONFIG,WORK_HOME,TARGETS)
 define layout
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(3)
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' LAYOUT_CTS_OPTIONS='$(LAYOUT_CTS_OPTIONS)' $(3)
 endef
 
 # Equivalence: the placed netlist, written by a script of the router with

@@ -80,6 +80,11 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 # Clock buffers are LVT, like the flops.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The tree builder may copy clock gates, so that each copy is fed from the
+# branch that clocks its registers' neighbours (flow/pre_cts.tcl). The option
+# that allows it comes from tools/tools.mk.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {$(CTS_BUF_LIST)} $(LAYOUT_CTS_OPTIONS)
 # The SRAM clock pins leave the tree builder and join the register tree
 # after it (flow/pre_cts.tcl, flow/post_cts.tcl).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl

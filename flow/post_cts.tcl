@@ -3,6 +3,12 @@
 source [file join [file dirname [info script]] scan_query.tcl]
 source [file join [file dirname [info script]] hold_repair.tcl]
 
+# Clock gates barred again, rp_clk and fab_clk gates released
+set_dont_use [get_lib_cells ICG*]
+foreach inst $::slow_clock_gates {
+  $inst setDoNotTouch 0
+}
+
 # Constraints with the tree's arrivals
 # Port delays follow the tree's mean arrival from here on.
 set ::clock_tree_built 1

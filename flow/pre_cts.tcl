@@ -30,3 +30,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend ::sram_clock_pins [$inst getName]
 }
 puts "SRAM clock pins taken off clk: [llength $::sram_clock_pins]"
+
+# Clock gate copies
+# A gated group that straddles two branches of the tree shares only the root
+# with the registers beside it, so the derate on that long uncommon clock path
+# costs hold cells. The tree builder copies gates (CTS_ARGS) only where the
+# gate cell is usable, and the stage bars DONT_USE_CELLS again just
+# before the tree, so ICG* leaves that list here. flow/post_cts.tcl bars it
+# again for the repairs.
+set ::env(DONT_USE_CELLS) [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
+unset_dont_use [get_lib_cells ICG*]
+
+# Gates on rp_clk and fab_clk stay single, since each copy's enable would be a
+# new hold end under those clocks' 300 and 50 ps of uncertainty.
+set ::slow_clock_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set pin [$inst findITerm CLK]
+  if {[string match ICG* [[$inst getMaster] getName]] && $pin ne "NULL" && [$pin getNet] ne "NULL" && [[$pin getNet] getName] in {rp_clk fab_clk}} {
+    $inst setDoNotTouch 1
+    lappend ::slow_clock_gates $inst
+  }
+}
+puts "Clock gates held on rp_clk and fab_clk: [llength $::slow_clock_gates]"

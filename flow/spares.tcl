@@ -68,8 +68,6 @@ if {$band_top eq ""} {
   error "spares.tcl: no SRAM stands on the core's south edge"
 }
 set band_side [expr {round($::env(SPARE_BAND_SIDE) * $dbu)}]
-lappend spare::exclusions [list [expr {$band_west - $band_side}] [$core yMin] \
-  [expr {$band_east + $band_side}] [expr {$band_top + $margin}]]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend spare::exclusions [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
@@ -172,6 +170,29 @@ set contents {
 }
 set per_cluster [tcl::mathop::+ {*}[lmap {kind master count} $contents {set count}]]
 
+# The band's box reaches out by a cluster's own width beside its site, so
+# that no cell of a cluster on its west or east edge stands in the band. A
+# cluster is four rows of four cells, starting cluster_offset west of its
+# site.
+set db [ord::get_db]
+set cluster_offset [expr {round(1.2 * $dbu)}]
+set cluster_masters {}
+foreach {kind master count} $contents {
+  for {set index 0} {$index < $count} {incr index} {
+    lappend cluster_masters [$db findMaster ${master}_ASAP7_75t_L]
+  }
+}
+set cluster_width 0
+for {set first 0} {$first < [llength $cluster_masters]} {incr first 4} {
+  set row_width 0
+  foreach master [lrange $cluster_masters $first [expr {$first + 3}]] {
+    incr row_width [$master getWidth]
+  }
+  set cluster_width [expr {max($cluster_width, $row_width)}]
+}
+lappend spare::exclusions [list [expr {$band_west - $band_side - $margin - ($cluster_width - $cluster_offset)}] [$core yMin] \
+  [expr {$band_east + $band_side + $margin + $cluster_offset}] [expr {$band_top + $margin}]]
+
 # Cluster sites
 # A register in the band counts at the nearest place that may hold a
 # cluster, so the band's registers draw their clusters to its edge. A group
@@ -226,7 +247,6 @@ puts [format "Spare reach: %.1f um at worst over %d registers, %.1f um outside t
   [expr {$worst / $dbu}] [llength $registers] [expr {$worst_outside / $dbu}]]
 
 # Clusters numbered from north to south, west to east
-set db [ord::get_db]
 set clock [[$block findBTerm clk] getNet]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set sites [lsort -integer -index 0 $sites]
@@ -254,7 +274,7 @@ foreach site $sites {
   set position 0
   foreach inst $cells {
     if {$position % 4 == 0} {
-      set x [expr {$site_x - round(1.2 * $dbu)}]
+      set x [expr {$site_x - $cluster_offset}]
       set y [expr {$row_y + ($position / 4) * $row_height}]
     }
     $inst setLocation $x $y

@@ -75,3 +75,13 @@ grade-800-13,72a67fc,final,8,108.7,0.0,5.4,,,,54062,the 800 MHz grade built thro
 ci-15,96dc798,placement,8,,,,,,,,.ci/run on a clean clone of the release 1.3 documents with an empty HOME and no other run on the machine: exit 0 in 42 min 28 s; layout chain 10 min 42 s; bench 808 s; mutants 1954 s; coverage 2541 s
 close-5,d606c02,final,8,105.8,0.0,5.0,74,0,19595.1,53673,make signoff on a clean clone; cut off when the machine shut down during the rehearsal's sign-off (no verdict there; build lost): base SIGNOFF PASS with close-6's figures; liberty-check failed (fab_wr_ready hold); eco-check INCONCLUSIVE (fixed in 484a6f3) and eco-track-report-broken stopped on a gate name of an older base (fixed in 018f671) (runs/release.rst)
 lib-hold-13,484a6f3,final,8,,,,,,,53673,make liberty-check on the release 1.3 layout: LIBERTY FAIL on fab_wr_ready hold only (+5.25 ps SS; +3.44 TT; +2.35 FF); scratch sessions: no end needs the model's 10.24 ps; with hold7115's arcs disabled the model equals the block within 0.01 ps; listed in signoff/pending (runs/views.rst)
+ci-bench-14,2f4fdda,bench,8,,,,,,,,make ci-bench (the sign-off command's lock; design and bench) on the merged mends of the picture cuts; the direct cuts and the register port: SIGNOFF PARTIAL with lock; design and bench passing (17 of 17 runs; rtl_simulation_s 25.7) (runs/rtl_faults.rst)
+r13-rebuild,72a67fc,final,8,,,,,,,53673,release 1.3 rebuilt from v1.3 in its own folder: 6_final.def equals eco/base.fingerprint of release 1.3; 3013 hold cells; reference for the hold growth (runs/gate_copies.rst)
+layout-14a,fb06f39,final,8,,,,,,,54459,mends without the second FIFO change and ID 1.4: size report MISS (54459 functional cells against 53900); 3792 hold cells; 1217 clock buffers (runs/gate_copies.rst)
+cts-skew-14,fb06f39,clock tree,8,,,,,,,,clock_tree_synthesis -max_skew 15: skew 14.6 ps; 1712 clock buffers; 3886 hold cells at the tree; not taken further (runs/gate_copies.rst)
+cts-notime-14,fb06f39,clock tree,8,,,,,,,,clock_tree_synthesis -no_timing: 4005 hold cells at the tree; not taken further (runs/gate_copies.rst)
+layout-14b,d99dd06,final,8,86.3,0.0,6.1,122,,19726.7,54119,all mends; flow's final report; size report MISS (54119 functional cells); 3918 hold cells; layout check not run (runs/gate_copies.rst)
+margin-8-14,d99dd06,clock tree,8,,,,,,,,HOLD_SLACK_MARGIN 8 ps: 3969 hold cells at the tree; not taken further (runs/gate_copies.rst)
+gate-copy-14,d99dd06,final,8,92.4,0.0,6.1,112,,,53387,clock gate copies on clk (ICG usable for the tree; rp_clk and fab_clk gates held): 3337 hold cells; 642 clock buffers; size report ok; layout check MISS (22 spare cells of clusters c35 and c39 in the south SRAM band) (runs/gate_copies.rst)
+close-7,428db2f,views,8,,,,,,,54119,make signoff on a clean clone of the layout-14b flow; stopped in the views when the clock gate copies were taken up (runs/gate_copies.rst)
+layout-14c,eae4ba6,final,8,,,,,,,53923,clock gate copies and spares clear of the south band: layout check; spare map; equivalence; feed points; eco-edits and eco-check pass; size report MISS (53923 functional cells; 3524 hold cells; 852 clock buffers) (runs/gate_copies.rst)

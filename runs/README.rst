@@ -25,6 +25,10 @@ Each record below gives the cause and the fix.
 * spares.rst: the spare cells against release 1.2, placed and routed, with
   spare_map.txt, the cluster list of that layout
 * eco.rst: the metal-only ECO stage rehearsed on release 1.2 and on the spare base
+* rtl_faults.rst: six faults of the release 1.3 RTL, their mends and bench
+  steps, and why release 1.4 is a new layout
+* gate_copies.rst: the hold cells of the mended RTL's layouts and the clock
+  gate copies
 
 Time of make ci
 ---------------

@@ -13,8 +13,8 @@ Run             Commit    Hold cells  Cells      Note
 r13-rebuild     72a67fc   3,013       53,673     release 1.3 layout, rebuilt
 layout-14a      fb06f39   3,792       54,459     mends without the second FIFO
                                                  change
-cts-skew-14     fb06f39   3,886 (1)              -max_skew 15 ps on the tree
-cts-notime-14   fb06f39   4,005 (1)              -no_timing on the tree
+cts-skew-14     fb06f39   3,886 (1)              tree skew limited to 15 ps
+cts-notime-14   fb06f39   4,005 (1)              tree built without timing
 layout-14b      d99dd06   3,918       54,119     all mends
 margin-8-14     d99dd06   3,969 (1)              HOLD_SLACK_MARGIN 8 ps
 gate-copy-14    d99dd06   3,337       53,387     clock gate copies
@@ -52,9 +52,10 @@ nothing that mattered (table above).
 Fix
 ---
 
-The tree builder now copies clk's clock gates (-clone_clock_gates, in
-flow/config.mk), so that each copy hangs from the branch that clocks its
-registers' neighbours. It copies only where the gate cell is usable, so
+The tree builder now copies clk's clock gates (CTS_ARGS in flow/config.mk,
+with the router's option from tools/tools.mk), so that each copy hangs from
+the branch that clocks its registers' neighbours. It copies only where the
+gate cell is usable, so
 flow/pre_cts.tcl takes ICG* off the cells that the flow may not use for the
 tree, and flow/post_cts.tcl bars it again for the repairs. Gates on rp_clk
 and fab_clk stay single, because each copy's enable is a new end under those

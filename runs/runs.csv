@@ -78,8 +78,8 @@ lib-hold-13,484a6f3,final,8,,,,,,,53673,make liberty-check on the release 1.3 la
 ci-bench-14,2f4fdda,bench,8,,,,,,,,make ci-bench (the sign-off command's lock; design and bench) on the merged mends of the picture cuts; the direct cuts and the register port: SIGNOFF PARTIAL with lock; design and bench passing (17 of 17 runs; rtl_simulation_s 25.7) (runs/rtl_faults.rst)
 r13-rebuild,72a67fc,final,8,,,,,,,53673,release 1.3 rebuilt from v1.3 in its own folder: 6_final.def equals eco/base.fingerprint of release 1.3; 3013 hold cells; reference for the hold growth (runs/gate_copies.rst)
 layout-14a,fb06f39,final,8,,,,,,,54459,mends without the second FIFO change and ID 1.4: size report MISS (54459 functional cells against 53900); 3792 hold cells; 1217 clock buffers (runs/gate_copies.rst)
-cts-skew-14,fb06f39,clock tree,8,,,,,,,,clock_tree_synthesis -max_skew 15: skew 14.6 ps; 1712 clock buffers; 3886 hold cells at the tree; not taken further (runs/gate_copies.rst)
-cts-notime-14,fb06f39,clock tree,8,,,,,,,,clock_tree_synthesis -no_timing: 4005 hold cells at the tree; not taken further (runs/gate_copies.rst)
+cts-skew-14,fb06f39,clock tree,8,,,,,,,,tree skew limited to 15 ps: skew 14.6 ps; 1712 clock buffers; 3886 hold cells at the tree; not taken further (runs/gate_copies.rst)
+cts-notime-14,fb06f39,clock tree,8,,,,,,,,tree built without timing: 4005 hold cells at the tree; not taken further (runs/gate_copies.rst)
 layout-14b,d99dd06,final,8,86.3,0.0,6.1,122,,19726.7,54119,all mends; flow's final report; size report MISS (54119 functional cells); 3918 hold cells; layout check not run (runs/gate_copies.rst)
 margin-8-14,d99dd06,clock tree,8,,,,,,,,HOLD_SLACK_MARGIN 8 ps: 3969 hold cells at the tree; not taken further (runs/gate_copies.rst)
 gate-copy-14,d99dd06,final,8,92.4,0.0,6.1,112,,,53387,clock gate copies on clk (ICG usable for the tree; rp_clk and fab_clk gates held): 3337 hold cells; 642 clock buffers; size report ok; layout check MISS (22 spare cells of clusters c35 and c39 in the south SRAM band) (runs/gate_copies.rst)

@@ -83,5 +83,6 @@ cts-notime-14,fb06f39,clock tree,8,,,,,,,,tree built without timing: 4005 hold c
 layout-14b,d99dd06,final,8,86.3,0.0,6.1,122,,19726.7,54119,all mends; flow's final report; size report MISS (54119 functional cells); 3918 hold cells; layout check not run (runs/gate_copies.rst)
 margin-8-14,d99dd06,clock tree,8,,,,,,,,HOLD_SLACK_MARGIN 8 ps: 3969 hold cells at the tree; not taken further (runs/gate_copies.rst)
 gate-copy-14,d99dd06,final,8,92.4,0.0,6.1,112,,,53387,clock gate copies on clk (ICG usable for the tree; rp_clk and fab_clk gates held): 3337 hold cells; 642 clock buffers; size report ok; layout check MISS (22 spare cells of clusters c35 and c39 in the south SRAM band) (runs/gate_copies.rst)
-close-7,428db2f,views,8,,,,,,,54119,make signoff on a clean clone of the layout-14b flow; stopped in the views when the clock gate copies were taken up (runs/gate_copies.rst)
+close-7,428db2f,views,8,,,,,,,54119,make signoff on a clean clone with the layout-14b flow; stopped in the views once the clock gate copies were taken up (runs/gate_copies.rst)
 layout-14c,eae4ba6,final,8,,,,,,,53923,clock gate copies and spares clear of the south band: layout check; spare map; equivalence; feed points; eco-edits and eco-check pass; size report MISS (53923 functional cells; 3524 hold cells; 852 clock buffers) (runs/gate_copies.rst)
+close-8,ca90ee7,final,8,,,,,,,53923,make signoff on a clean clone of the release 1.4 candidate; 6_final.def equal to eco/base.fingerprint; stopped in the views to move the router's own tree option into tools/ (the same layout; runs/gate_copies.rst)

@@ -9,8 +9,8 @@ the block's shapes and timing but not the rules behind them, which are
 collected here. Ports, words and registers are described in
 doc/interface.rst.
 
-Figures below come from the release 1.3 layout at the 900 MHz grade, the
-closing sign-off run close-6 at 72a67fc (runs/release.rst), unless another
+Figures below come from the release 1.4 layout at the 900 MHz grade, the
+closing sign-off run close-9 at 34dac4b (runs/release.rst), unless another
 run is named. Exact pin positions are those of its pdec.lef.
 
 
@@ -90,12 +90,12 @@ the clock of its own domain (doc/interface.rst, Ports).
 Clock      Pin          Function    Shift      Uncertainty       Insertion, SS /
                                                 (setup, hold)     TT / FF, ps
 =========  ===========  ==========  =========  ================  ==================
-clk        north, M7    900 MHz     100 MHz    40 ps, 10 ps      153-275 / 112-202
-                                                                 / 89-164
-fab_clk    south, M7    600 MHz     100 MHz    50 ps, 50 ps      144-159 / 105-118
-                                                                 / 83-96
-rp_clk     north, M7    100 MHz     100 MHz    300 ps, 300 ps    112-136 / 84-102
-                                                                 / 68-83
+clk        north, M7    900 MHz     100 MHz    40 ps, 10 ps      155-264 / 116-202
+                                                                 / 94-167
+fab_clk    south, M7    600 MHz     100 MHz    50 ps, 50 ps      140-156 / 101-116
+                                                                 / 79-93
+rp_clk     north, M7    100 MHz     100 MHz    300 ps, 300 ps    96-118 / 74-89
+                                                                 / 61-73
 =========  ===========  ==========  =========  ================  ==================
 
 clk runs at the 900 MHz grade (1,111 ps), which the views are written for.
@@ -207,15 +207,15 @@ no helper. The environment is a BUFx4_ASAP7_75t_L driver on every input and
 =========  ========  ========  ========
 Clock      SS, ps    TT, ps    FF, ps
 =========  ========  ========  ========
-clk        245.2     181.4     145.2
-fab_clk    151.9     111.5     88.7
-rp_clk     123.3     92.7      75.2
+clk        240.4     180.1     146.2
+fab_clk    147.7     107.0     84.2
+rp_clk     108.3     82.0      66.9
 =========  ========  ========  ========
 
 These are the mean register arrivals from the clock pin at each corner, with
 extracted parasitics (``make liberty-check``). For example, at SS syn_data
-may settle at its pin up to 245.2 + 500 = 745.2 ps after a rising edge at the
-clk pin, and syn_ready is valid at its pin by 1,111 + 245.2 - 500 = 856.2 ps
+may settle at its pin up to 240.4 + 500 = 740.4 ps after a rising edge at the
+clk pin, and syn_ready is valid at its pin by 1,111 + 240.4 - 500 = 851.4 ps
 after the edge that launched it.
 
 The timing models carry the block's side of every budget as arcs. Their
@@ -247,13 +247,12 @@ The environment is that of the constraints. The heavy point doubles its load
 and takes a slew that a long chip net reaches at SS. 80 ps is an index point
 of every slew axis in the models, and 20 fF stays inside every load axis,
 the shortest of which reaches 20.7 fF above its pin's capacitance. On the
-release 1.3 layout every figure of the six models agrees with the block's
-own timing within 1.58 ps at all three points (a clock-to-output at SS), but
-one: the functional models state the hold of fab_wr_ready against fab_clk
-up to 5.25 ps (SS), 3.44 ps (TT) and 2.35 ps (FF) above what the block
-needs. That arc is pessimistic, so a chip top that meets it meets the
-block's own hold; the cause lies in how the model writer times the path
-through the hold cell on u_write_fifo.fab_gray[1]'s D pin (README, Open).
+release 1.4 layout every figure of the six models agrees with the block's
+own timing within 2 ps at all three points, but one: the SS models, of both
+modes, state rp_ack's latest clock-to-output from rp_clk 2.47 to 2.63 ps
+later than the block's own timing (1,566 ps at the ideal point). That arc
+is pessimistic, so a chip top that meets it meets the block's own timing.
+It was not traced (README, Open).
 
 Two causes had kept models and block apart, and both are removed in the
 layout (runs/liberty_arc.rst). The kit's full and half adders time their sum
@@ -305,8 +304,8 @@ M6 straps (0.288 um, pitch 2.7 um), as in flow/pdn.tcl.
 
 The limit is 3% of 0.70 V, 21 mV, per rail from the chip's bumps to any cell.
 The block's own static drop with the supply fed only at the strap ends is
-1.45% (10.1 mV on VSS, close-6, runs/release.rst), at the workload's power at
-900 MHz plus 1.5 mW for each SRAM. That leaves the chip grid 10.9 mV (1.55%)
+1.47% (10.3 mV on VSS, close-9, runs/release.rst), at the workload's power at
+900 MHz plus 1.5 mW for each SRAM. That leaves the chip grid 10.7 mV (1.53%)
 per rail up to the strap ends.
 
 
@@ -414,12 +413,13 @@ Chain  Clock      Flops
 0      clk        1,561
 1-7    clk        1,562
 8      fab_clk    610
-9      rp_clk     172
+9      rp_clk     173
 =====  =========  =====
 
-Chain n runs from scan_in[n] to scan_out[n]. The 13,277 scan flops are all on
-these chains, the 92 spare flops (Spare cells, below) are on none, and the 338 clock gates take their test enable from scan_en, so
-they pass the clock in shift. Each of the 171 links of chain 9 has a
+Chain n runs from scan_in[n] to scan_out[n]. The 13,278 scan flops are all on
+these chains, the 92 spare flops (Spare cells, below) are on none, and the
+663 clock gates (338 of the RTL and 325 copies made by the tree builder) take
+their test enable from scan_en, so they pass the clock in shift. Each of the 172 links of chain 9 has a
 falling-edge lockup flop, which meets the 300 ps hold uncertainty of rp_clk
 with half a shift period. It does not add a shift cycle, but it inverts. A full
 load takes 1,562 shift cycles, 15.62 us at
@@ -442,8 +442,8 @@ map of this layout (make spare-map) is runs/spare_map.txt, and
 doc/pdec_spares.png rings the clusters.
 
 Software tells one revision of the block from another by the ID register at
-0x8A of the register port. It reads 0x50441300: block code 0x5044 in bits
-31:16, the release 1.3 in bits 15:8 and the metal revision, 0 in this
+0x8A of the register port. It reads 0x50441400: block code 0x5044 in bits
+31:16, the release 1.4 in bits 15:8 and the metal revision, 0 in this
 release, in bits 3:0 (doc/interface.rst, Registers). Each revision bit comes
 from its own tie cell (u_regs.u_metal_revision_N.g_cell.u_cell) with a spare
 TIEHI beside it, so a metal-only change sets the revision with the fix.
@@ -494,12 +494,11 @@ make harness-broken          each harness check on a damaged view, which must fa
 Open
 ----
 
-The release run (close-6, runs/release.rst) passed the sign-off command.
 Open for the integrator:
 
-* The functional models' hold of fab_wr_ready is up to 5.25 ps above the
-  block's own (Port budgets).
-* Hold inside the block is met by 5.0 ps at FF. A chip's flat timing can
+* The SS models' latest clock-to-output of rp_ack is up to 2.63 ps above
+  the block's own (Port budgets).
+* Hold inside the block is met by 5.8 ps at FF. A chip's flat timing can
   read hold inside a block a few picoseconds worse than the block alone, so
   the chip's own flat timing of the block's paths decides.
 * The SRAM views are typical only, so the SRAMs' timing at SS and FF, their

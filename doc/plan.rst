@@ -604,7 +604,11 @@ without delay cells, and the read and write paths have over 400 ps of setup
 slack at SS to pay for it. At 900 MHz a lead of 100 ps left 251 delay cells
 on SRAM inputs and 120 ps left 7 (runs/speed_grade.rst). fab_clk and rp_clk have small trees of their own.
 Every register group with an enable is gated by an ICGx1 cell behind
-pdec_clock_gate, with its test enable on scan_en.
+pdec_clock_gate, with its test enable on scan_en. The tree builder may copy
+clk's gates, so that each copy hangs from the branch that clocks its
+registers' neighbours and their hold paths share more of the clock path
+(runs/gate_copies.rst). Gates on rp_clk and fab_clk stay single, since a
+copy's enable would be a new end under their larger hold uncertainty.
 
 Every functional flop becomes a scan flop (SDFH, with output QN only, so
 chains invert) after the floorplan, and chains are stitched by location after

@@ -1,6 +1,86 @@
 Release runs
 ============
 
+Release 1.4: close-9
+--------------------
+
+The closing run of release 1.4, close-9, cloned main at 34dac4b into an
+empty folder, linked its build/ to an empty cache folder and ran ``make
+signoff`` once with an empty HOME at the default grade (CLK_PERIOD_PS=1111,
+900 MHz): the flow on four threads, the views three sessions at a time, the
+sign-off command on fourteen, then the ECO rehearsal and its sign-off
+(runs/eco.rst). The 800 MHz timing run of the same layout (at-1250-14, on
+three threads in the project's own build) shared the machine for its first
+half hour. It took @TOTAL@ and exited 2, since two project scripts failed:
+the size report and the Liberty check. Its base 6_final.def has the sha256
+of eco/base.fingerprint (36792282...), which the ECO stage checked.
+
+The sign-off command passed on the base. From its log::
+
+    PASS  slack        42 of 42 items passed, 415 s
+    PASS  lvs          7 of 7 items passed, 495 s
+    PASS  equiv        6 of 6 items passed, 2012 s
+    PASS  bench        17 of 17 items passed, 2101 s
+    PASS  gatesim      24 of 24 items passed, 4120 s
+    PASS  drc          3 of 3 items passed, 4188 s
+    PASS  mutants      2 of 2 items passed, 4410 s
+    PASS  ir           2 of 2 items passed, 4956 s
+    PASS  coverage     3 of 3 items passed, 5256 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_mb=32 bench_latency_cycles=7 synth_cells=45323 die_area_um2=36668 core_area_um2=35130 cell_area_um2=9527.9 wire_length_um=4.8975e+05 power_mw=57.145 period_ns=1.111 setup_slack_ns=0.068789 hold_slack_ns=0.005808 timed_endpoints=44362 exceptions=15 excepted_endpoints=4558 max_delays_ns=12.778
+    SIGNOFF PASS pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+@ECOLOG@
+
+The worst setup end is now a fabric path, fab_wr_ready to
+u_write_fifo.g_write_stream.out_word[46] (+68.8 ps at SS), where release 1.3
+had a clk path (+105.8 ps); it is a fab_clk port path, the same at both
+grades. Worst hold is +5.8 ps at FF, on a scan input in u_col_stage. IR
+drop is 1.47% (10.3 mV on VSS) and 1.36% on VDD, at 57.15 mW. Coverage is
+99.5% of lines and 98.2% of branches, and the mutant check caught 27 of 30
+over all modules and 20 of 20 in control logic, with survivors 0, 4 and 20
+(tb/README.rst). The twelve bench runs simulate for 37.6 s in all (release
+1.3: about 24 s).
+
+The project's scripts:
+
+======================  ==========================================================
+Script                  Result
+======================  ==========================================================
+power-sources           597 VDD and 597 VSS straps, 2,388 feed points, equal to
+                        signoff/pdec_power.toml
+congestion-report       105 overflowing edges at global route, 8 over the south
+                        SRAM row (3 vertical) and 0 over the north row, worst
+                        overflow 1 (release 1.3: 74 and 4)
+views                   every view written, models one mode and corner a
+                        session; shift views with 13,278 scan flops shifting
+                        and 92 spare flops tied
+grade-check             13 of 13 values at 1,111 ps
+track-report            0 upper-layer shapes in the GDS and the LEF, at R0 and
+                        MY
+liberty-check           FAIL: the SS models of both modes state rp_ack's latest
+                        clock-to-output from rp_clk +2.47 to +2.63 ps over the
+                        block's own timing (tolerance 2 ps, signoff/pending);
+                        every other figure of the six models within 2 ps, and
+                        fab_wr_ready's hold, the miss of release 1.3, agrees
+platform-check          0 traces of M8, M9, V7, V8, V9 or Pad
+size-report             FAIL: 53,923 functional cells after routing (bar
+                        53,900), 49,111 placed, 3,524 hold cells, 852 clock
+                        buffers, 740 spare cells apart (signoff/pending,
+                        runs/gate_copies.rst); SLVT 6.8%
+spare-map               46 clusters, 0 in the south SRAM band, worst reach 18.0
+                        um outside the SRAM rows and 24.4 um beside the south
+                        row; 11 registers by the top-line channels up to 57.8
+                        um; four revision partners within 0.91 um
+scan-sim                10 chains, 13,278 flops, every bit back, 0 wrong, 0
+                        unknown; 663 clock gates on scan_en
+reset-sim               0 unknown samples, RTL and netlist
+harness                 pins, tracks and straps at R0 and MY, and timing in
+                        both modes at SS and FF: all pass
+broken runs             @BROKEN@
+======================  ==========================================================
+
 Release 1.3: close-6
 --------------------
 

@@ -86,3 +86,4 @@ gate-copy-14,d99dd06,final,8,92.4,0.0,6.1,112,,,53387,clock gate copies on clk (
 close-7,428db2f,views,8,,,,,,,54119,make signoff on a clean clone with the layout-14b flow; stopped in the views once the clock gate copies were taken up (runs/gate_copies.rst)
 layout-14c,eae4ba6,final,8,,,,,,,53923,clock gate copies and spares clear of the south band: layout check; spare map; equivalence; feed points; eco-edits and eco-check pass; size report MISS (53923 functional cells; 3524 hold cells; 852 clock buffers) (runs/gate_copies.rst)
 close-8,ca90ee7,final,8,,,,,,,53923,make signoff on a clean clone of the release 1.4 candidate; 6_final.def equal to eco/base.fingerprint; stopped in the views to move the router's own tree option into tools/ (the same layout; runs/gate_copies.rst)
+at-1250-14,34dac4b,final,8,68.8,0.0,5.8,,,,53923,the release 1.4 layout (6_final.def sha256 36792282...) timed by the sign-off command's timing checks with the 800 MHz design file and period: all eight pass; setup +68.8 ps (func SS; fab_wr_ready to u_write_fifo out_word); hold +5.8 ps (FF) (runs/speed_grade.rst)

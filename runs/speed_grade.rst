@@ -178,3 +178,21 @@ The 800 MHz build ends 162 cells over the size report's bar of 53,900, with
 483 more hold cells than the 900 MHz layout. This was not traced further:
 the release is the 900 MHz layout, which passes the 800 MHz timing, so the
 800 MHz build is not a released layout.
+
+Release 1.4: the release layout at 800 MHz
+------------------------------------------
+
+The release 1.4 layout (6_final.def sha256 36792282..., the layout of
+close-9) was timed with the 800 MHz design file and period by ``make
+other-grade-timing OTHER_PERIOD_PS=1250`` on a build of its own with the
+same DEF, on three threads beside the closing run (run at-1250-14, 36 min
+35 s). All eight timing checks passed::
+
+    PASS  corners      14 of 14 items passed, 652 s
+    figures: period_ns=1.25 setup_slack_ns=0.068789 hold_slack_ns=0.005808 timed_endpoints=44362 exceptions=15 excepted_endpoints=4558 max_delays_ns=12.917
+    SIGNOFF PARTIAL pdec (not signed off): 8 passed; not run: lock, design, bench, ...
+
+The worst setup end is the fab_clk port path fab_wr_ready to
+u_write_fifo.g_write_stream.out_word[46] (+68.8 ps at SS), the same as at
+900 MHz, since neither its clock nor its budget follows the grade. Hold is
++5.8 ps at FF, also as at 900 MHz. No 800 MHz build of release 1.4 was made.

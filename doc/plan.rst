@@ -59,6 +59,17 @@ of the registered pointers          timing model leaves out, and the model state
 an ID register at 0x8A, whose       release 1.3: software reads which block and
 metal revision comes from four      release it talks to, and a fix made in metal
 tie cells of its own                alone can raise the revision
+a picture start ends the picture    failing tests against doc/interface.rst
+before it without waiting for its   (runs/rtl_faults.rst): the old picture kept
+own bank's commit; the co-located   its bank until that commit, and pdec hung
+engine goes on behind an abandoned  behind a cut header that opens a slice and
+macroblock; the register port       behind a cut direct macroblock; a register
+drops an acknowledge from its       write on the closing edge was acknowledged
+closing edge and sends nothing to   and lost, and a posted write reached the
+the core from the rst_n pin until   tables after a short rst_n; a second fabric
+it opens; a cut FIFO restart runs   reset in the restart left fab_rd_ready low
+again                               for good
+ID release 0x14                     release 1.4
 ==================================  ===============================================
 
 

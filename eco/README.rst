@@ -6,8 +6,8 @@ revision in the ID register, so that a later fix can be made in the metal
 layers alone. Before we need that for real, we rehearse it once on a change
 of our own. ``rehearsal.patch`` is that change. It is applied by make to a
 copy of the sources under ``build/eco/src`` and is never merged into rtl/,
-model/ or tb/. The released RTL stays as it is, and so does the layout of
-release 1.3 unless a real fix follows the same path.
+model/ or tb/. The released RTL stays as it is, and so does the released
+layout unless a real fix follows the same path.
 
 The change
 ----------

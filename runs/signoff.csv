@@ -1,19 +1,19 @@
 name,figure,value
 pdec,bench_cycles_per_mb,32
 pdec,bench_latency_cycles,7
-pdec,cell_area_um2,9460.54
+pdec,cell_area_um2,9527.87
 pdec,core_area_um2,35129.9
 pdec,die_area_um2,36667.5
-pdec,excepted_endpoints,4262
+pdec,excepted_endpoints,4558
 pdec,exceptions,15
-pdec,hold_slack_ns,0.004975
+pdec,hold_slack_ns,0.005808
 pdec,max_delays_ns,12.7777
 pdec,period_ns,1.111
-pdec,power_mw,56.3048
-pdec,setup_slack_ns,0.105841
-pdec,synth_cells,45192
-pdec,timed_endpoints,43706
-pdec,wire_length_um,486994
+pdec,power_mw,57.1449
+pdec,setup_slack_ns,0.068789
+pdec,synth_cells,45323
+pdec,timed_endpoints,44362
+pdec,wire_length_um,489753
 pdec_eco,bench_cycles_per_mb,32
 pdec_eco,bench_latency_cycles,7
 pdec_eco,cell_area_um2,9460.54

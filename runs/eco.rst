@@ -275,6 +275,39 @@ put 9 M7 shapes on reserved tracks at R0 and 9 mirrored. By hand, make
 eco-config-check failed on a copy of eco/pdec_eco.toml with one space added
 ("is stale: run make eco-config").
 
+Rehearsal in the closing run of release 1.4 (close-9)
+-----------------------------------------------------
+
+Release 1.4 is a new layout of the mended RTL (runs/rtl_faults.rst), and
+eco/base.fingerprint names it (def_sha256 36792282...). The rehearsal's
+patch is the same change as before, with the ID register's release field of
+1.4 in its context lines. Its plan first stopped on this base, because a tie
+cell of the new synthesis (_21014_, TIELO) had the number of an INVx1 of the
+base synthesis, and scripts/eco_patch.py compared tie cells by name. It now
+compares by name only the metal revision cells, whose wrappers keep their
+names; every other tie cell is ordinary logic of its netlist.
+
+In close-9 (34dac4b) the base matched the fingerprint, and the edit list
+changes the same two registers and one tie as on release 1.3: 27
+connections, one disconnection and nine new nets, on ten spares (four
+INVx1, two NAND2x1, one NOR2x1, one OAI22x1 and one SDFHx1 in clusters c07,
+c09, c11 and c21, and the revision bit 0's TIEHI). The check found the
+patched base equal to the new synthesis in every register's next state
+(random patterns, the two changed registers proved by the solver) and the
+equivalence checker said EQUIVALENT. From the stage's log::
+
+    eco_nets_touched 22
+    eco_nets_rerouted 22
+    eco_nets_changed_off_list 0
+    eco_clock_nets 1518
+    eco_clock_nets_changed 0
+    eco_route_drc_violations 0
+    eco_hold: no changed end misses 6 ps of hold
+    eco_hold_spare_delay_cells 0
+
+The track report read 0 upper-layer shapes in the ECO's GDS and LEF, and
+the platform check 0 traces. The sign-off command on eco/pdec_eco.toml gave SIGNOFF PASS (29 checks passed, the frozen check 5 of 5 among them, with no change to the base's layers, ports, pins, pin order or outline).
+
 Not checked
 -----------
 

@@ -10,8 +10,8 @@ signoff`` once with an empty HOME at the default grade (CLK_PERIOD_PS=1111,
 900 MHz): the flow on four threads, the views three sessions at a time, the
 sign-off command on fourteen, then the ECO rehearsal and its sign-off
 (runs/eco.rst). The 800 MHz timing run of the same layout (at-1250-14, on
-three threads in the project's own build) shared the machine for its first
-half hour. It took @TOTAL@ and exited 2, since two project scripts failed:
+three threads in a build of its own) shared the machine for its first
+half hour. It took 3 h 24 min 15 s and exited 2, since two project scripts failed:
 the size report and the Liberty check. Its base 6_final.def has the sha256
 of eco/base.fingerprint (36792282...), which the ECO stage checked.
 
@@ -31,7 +31,11 @@ The sign-off command passed on the base. From its log::
     figures: bench_cycles_per_mb=32 bench_latency_cycles=7 synth_cells=45323 die_area_um2=36668 core_area_um2=35130 cell_area_um2=9527.9 wire_length_um=4.8975e+05 power_mw=57.145 period_ns=1.111 setup_slack_ns=0.068789 hold_slack_ns=0.005808 timed_endpoints=44362 exceptions=15 excepted_endpoints=4558 max_delays_ns=12.778
     SIGNOFF PASS pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-@ECOLOG@
+and on the rehearsal, eco/pdec_eco.toml::
+
+    PASS  frozen       5 of 5 items passed, 502 s
+    figures: bench_cycles_per_mb=32 bench_latency_cycles=7 synth_cells=45193 die_area_um2=36668 core_area_um2=35130 cell_area_um2=9527.9 wire_length_um=4.8994e+05 power_mw=57.146 period_ns=1.111 setup_slack_ns=0.068789 hold_slack_ns=0.005808 timed_endpoints=44364 exceptions=15 excepted_endpoints=4562 max_delays_ns=12.778
+    SIGNOFF PASS pdec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The worst setup end is now a fabric path, fab_wr_ready to
 u_write_fifo.g_write_stream.out_word[46] (+68.8 ps at SS), where release 1.3
@@ -78,7 +82,9 @@ scan-sim                10 chains, 13,278 flops, every bit back, 0 wrong, 0
 reset-sim               0 unknown samples, RTL and netlist
 harness                 pins, tracks and straps at R0 and MY, and timing in
                         both modes at SS and FF: all pass
-broken runs             @BROKEN@
+broken runs             each failed on its damaged input as it must (grade-check,
+                        track-report, liberty-check, platform-check, spare-map,
+                        scan-sim, reset-sim and harness)
 ======================  ==========================================================
 
 Release 1.3: close-6

@@ -87,4 +87,4 @@ close-7,428db2f,views,8,,,,,,,54119,make signoff on a clean clone with the layou
 layout-14c,eae4ba6,final,8,,,,,,,53923,clock gate copies and spares clear of the south band: layout check; spare map; equivalence; feed points; eco-edits and eco-check pass; size report MISS (53923 functional cells; 3524 hold cells; 852 clock buffers) (runs/gate_copies.rst)
 close-8,ca90ee7,final,8,,,,,,,53923,make signoff on a clean clone of the release 1.4 candidate; 6_final.def equal to eco/base.fingerprint; stopped in the views to move the router's own tree option into tools/ (the same layout; runs/gate_copies.rst)
 at-1250-14,34dac4b,final,8,68.8,0.0,5.8,,,,53923,the release 1.4 layout (6_final.def sha256 36792282...) timed by the sign-off command's timing checks with the 800 MHz design file and period: all eight pass; setup +68.8 ps (func SS; fab_wr_ready to u_write_fifo out_word); hold +5.8 ps (FF) (runs/speed_grade.rst)
-close-9,34dac4b,final,8,68.8,0.0,5.8,105,0,19662.5,53923,make signoff on a clean clone with an empty build and HOME at 900 MHz: base SIGNOFF PASS (28 checks); rehearsal see runs/eco.rst; liberty-check failed (rp_ack clock-to-output at SS +2.63 ps) and size-report failed (53923 against 53900); every other project script passed; 6_final.def equals eco/base.fingerprint; 740 spare cells; IR 1.47%; power 57.15 mW (runs/release.rst)
+close-9,34dac4b,final,8,68.8,0.0,5.8,105,0,19662.5,53923,make signoff on a clean clone with an empty build and HOME at 900 MHz (3 h 24 min 15 s; exit status 2): base SIGNOFF PASS (28 checks); rehearsal SIGNOFF PASS (pdec_eco; 29 checks with frozen 5 of 5; 10 spares; 22 nets rerouted; 0 clock nets changed); liberty-check failed (rp_ack clock-to-output at SS +2.63 ps) and size-report failed (53923 against 53900); every other project script passed; 6_final.def equals eco/base.fingerprint; 740 spare cells; IR 1.47%; power 57.15 mW (runs/release.rst)

@@ -9,6 +9,9 @@
 // settle, so that the encoder learns how far the port got and the decoder can
 // drain what the port took before it pops a cut marker. The fabric half sees
 // a core reset only through fab_core_rst_n, which is synchronous to fab_clk.
+// The read port opens only once the fabric half sees the core half running
+// (core_open through pdec_sync), so that no beat is taken before a handshake
+// that the core half still has to run.
 module pdec_afifo #(
   parameter int WIDTH = 65,
   parameter bit FABRIC_READS = 1'b1
@@ -403,6 +406,8 @@ module pdec_afifo #(
     assign fab_in_ready = 1'b0;
     assign unused_read_side = core_pop_ready ^ fab_in_valid ^ (^fab_in_word);
   end else begin : g_read_stream
+    logic core_open;
+    logic open_seen;
     logic in_ready;
     logic stream_open;
     logic in_taken;
@@ -412,6 +417,26 @@ module pdec_afifo #(
     logic marker;
     logic core_popping;
     logic unused_write_side;
+
+    // The port opens only once the core half runs. A core reset that reaches
+    // the core half after the request has fallen runs the handshake again,
+    // and a fabric half back in RUN before that second request would take
+    // beats that the second clear drops. The core half runs only when no
+    // handshake is left to run, so a beat the port takes is never cleared
+    // unless a later reset cuts its stream.
+    always_ff @(posedge core_clk) begin
+      if (!core_fab_rst_n) begin
+        core_open <= 1'b0;
+      end else begin
+        core_open <= core_state_next == CORE_RUN;
+      end
+    end
+
+    pdec_sync u_open_to_fab (
+      .clk(fab_clk),
+      .data_in(core_open),
+      .data_out(open_seen)
+    );
 
     // fabric pushes, or discards to the end of an open stream while closing
     assign in_taken = fab_in_valid && in_ready && fab_rst_n && fab_core_rst_n;
@@ -435,7 +460,7 @@ module pdec_afifo #(
           stream_open <= !fab_in_word[WIDTH-1];
         end
         if (fab_state_next == FAB_RUN) begin
-          in_ready <= !fab_clear && !(fab_move ? full_after_push : full_after_hold);
+          in_ready <= open_seen && !fab_clear && !(fab_move ? full_after_push : full_after_hold);
         end else if (fab_state_next == FAB_CLOSE) begin
           in_ready <= in_taken ? !fab_in_word[WIDTH-1] : stream_open;
         end else begin

@@ -157,8 +157,10 @@ Crossing                                Synchronizers
 co-located write stream, clk to         u_write_fifo: 8-entry asynchronous FIFO,
 fab_clk                                 Gray pointers through two-stage
                                         synchronizers
-co-located read stream, fab_clk to      u_read_fifo: the same
-clk
+co-located read stream, fab_clk to      u_read_fifo: the same, and the core
+clk                                     half's core_open to fab_clk through
+                                        u_read_fifo.g_read_stream.u_open_to_fab,
+                                        two stages
 register request, rp_clk to clk         u_regs.u_request_sync, two stages, with the
                                         request fields held while it is high
 register acknowledge, clk to rp_clk     u_regport.u_ack_sync, two stages

@@ -70,6 +70,11 @@ the core from the rst_n pin until   tables after a short rst_n; a second fabric
 it opens; a cut FIFO restart runs   reset in the restart left fab_rd_ready low
 again                               for good
 ID release 0x14                     release 1.4
+the read FIFO's port opens only     a failing test against doc/interface.rst,
+once the core half of the restart   Resets (runs/read_port.rst): a second rst_n
+runs, through one more              inside the restart let the port take beats
+synchronizer (core_open)            of the first stream that a second run of
+                                    the handshake then dropped
 ==================================  ===============================================
 
 

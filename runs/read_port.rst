@@ -1,0 +1,67 @@
+Read port opening inside a second FIFO restart
+==============================================
+
+The fault
+---------
+
+In pdec_afifo a second rst_n that reached the core half in CORE_HELD or
+CORE_DROP, after the first reset's handshake had cleared both pointers, set
+reset_pending, and the core half asked for the handshake again only once it
+saw the fabric half back in FAB_RUN. The fabric half went to FAB_RUN as soon
+as its synchronized core reset released and raised in_ready there, so the
+read port took beats of the first stream after the reset, and the second run
+of the handshake dropped them (FAB_CLOSE and fab_clear). The same window
+opened for rst_n falling during the restart after fab_rst_n, and for a second
+rst_n while the fabric finished a read stream that the first one cut. The
+fault is as old as release 1.3. The mend and its reasons are in the commit
+that makes it (8cad87e): the port opens only once the fabric half sees the
+core half running, through one more pdec_sync (core_open).
+
+The write-stream FIFO, the same module, has the same window with nothing in
+it: its fabric half fetches only words that the core half pushed, and the
+core half pushes only in CORE_RUN. It is left as it was. This rests on
+reading the RTL and on the restart_resets cases below, each of which writes
+a reference picture's stream after the reset and reads it back whole.
+
+Bench
+-----
+
+test_restart_resets (tb/README.rst, reset_core; 41 cases) was built with the
+Verilator recipe of scripts/bench_lanes.sh and run alone with seed 1:
+
+=======================  =========  ============  ===========================
+RTL                      BS_LANES   core period   result
+=======================  =========  ============  ===========================
+ffe88ef (before mend)    8          1.111 ns      BENCH FAIL at case 3
+ffe88ef (before mend)    8          1.25 ns       BENCH FAIL at case 3
+8cad87e (mended)         8          1.111 ns      BENCH PASS, 41 cases
+8cad87e (mended)         8          1.25 ns       BENCH PASS, 41 cases
+8cad87e (mended)         2          1.111 ns      BENCH PASS, 41 cases
+=======================  =========  ============  ===========================
+
+Case 3 is an 11-cycle rst_n pulse falling 6 cycles after a 2-cycle pulse rose.
+A trace of the FIFO states on the old RTL showed reset_pending set, the port
+taking six beats of the first stream, the second handshake clearing them and
+the B picture then waiting for a stream that the source had already sent
+(the bench's watchdog). The run stops at its first failure, so how many of
+the 41 cases fail on the old RTL was not counted. The whole reset_core run
+passes on the mended RTL at both periods in the same build. The sign-off
+bench (make ci-bench, the lock, design and bench groups, at 1.111 ns) passed
+its 17 items on 3f31a72 with the restart cases inside reset_core; it reported
+781 s for the group, which includes the bench's optimized build. The total
+simulated time of the twelve runs against the 40 s the bench aims at was not
+read.
+
+Layout
+------
+
+The mend does not fit the spare cells. It needs a clk register (core_open)
+and two fab_clk registers for its synchronizer. Every spare flop of the
+release 1.4 layout sits on the clk tree (runs/spare_map.txt), and the
+metal-only ECO changes no clock net, so the synchronizer cannot be made in
+metal alone. It needs a new run from the mended RTL.
+
+That run was not made. No layout holds the mended RTL, and make signoff was
+not run on it: the routed figures, the size report (53,923 cells, 23 over
+its bar) and the Liberty check (rp_ack, +2.63 ps at SS) stand as the release
+1.4 layout at 34dac4b left them, and the mended RTL has no release.

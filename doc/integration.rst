@@ -137,8 +137,8 @@ rp_rst_n    rp_ack falls with the pin and the access in flight is dropped.
             Writes already acknowledged still take effect.
 ==========  ======================================================================
 
-Both halves of each FIFO restart together about 20 core cycles after the pin
-rises. The full rules for streams cut by a reset are in doc/interface.rst,
+Both halves of each FIFO restart together about 15 core cycles after rst_n
+rises and about 27 after fab_rst_n rises. The full rules for streams cut by a reset are in doc/interface.rst,
 Resets. The models give each reset pin a setup arc (the recovery of its
 synchronizers) to every clock that it reaches and, for the handshake outputs
 above, an arc from the reset pin to the port. Hold from the reset pins is not

@@ -616,9 +616,9 @@ rp_rst_n    Drops the access in flight. rp_ack falls with the pin. Writes
 ==========  ==================================================================
 
 Both halves of each FIFO restart together after a reset, through a
-handshake between them that takes about 20 core cycles after the pin rises,
-or after the decompressor has taken the read beats left in the FIFO if that
-comes later.
+handshake between them that takes about 15 core cycles after rst_n rises and
+about 27 after fab_rst_n rises, or after the decompressor has taken the read
+beats left in the FIFO if that comes later.
 At power-up rst_n and fab_rst_n must be asserted together.
 
 No port accepts a transfer while the logic behind it is in reset. For a

@@ -52,6 +52,30 @@ its 17 items on 3f31a72 with the restart cases inside reset_core; it reported
 simulated time of the twelve runs against the 40 s the bench aims at was not
 read.
 
+Restart time
+------------
+
+The later opening lengthens the FIFO restart. These figures were measured in
+RTL simulation on main at 8691f02, with BS_LANES at 8 and at 2, clk at
+800 MHz and fab_clk at 600 MHz with random phases, one reset pulse of up to
+10 cycles with no other reset in the 50 core cycles before it, both streams
+ended, the read FIFO empty and the fabric source offering a stream from then
+on. The project's testbench does not measure the restart time, and it was
+not measured again on a later commit:
+
+==========  ============================  ====================
+Pin         fab_rd_ready back at 8691f02  the same at ffe88ef
+==========  ============================  ====================
+fab_rst_n   24 to 30 core cycles after    19 to 23 core cycles
+            the pin rises
+rst_n       14 to 19 core cycles after    9 to 13 core cycles
+            the pin rises
+==========  ============================  ====================
+
+doc/interface.rst and doc/integration.rst (Resets) give them as about 15
+core cycles after rst_n and about 27 after fab_rst_n. No requirement bounds
+the restart.
+
 Layout
 ------
 

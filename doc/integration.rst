@@ -444,8 +444,8 @@ map of this layout (make spare-map) is runs/spare_map.txt, and
 doc/pdec_spares.png rings the clusters.
 
 Software tells one revision of the block from another by the ID register at
-0x8A of the register port. It reads 0x50441400: block code 0x5044 in bits
-31:16, the release 1.4 in bits 15:8 and the metal revision, 0 in this
+0x8A of the register port. It reads 0x50441500: block code 0x5044 in bits
+31:16, the release 1.5 in bits 15:8 and the metal revision, 0 in this
 release, in bits 3:0 (doc/interface.rst, Registers). Each revision bit comes
 from its own tie cell (u_regs.u_metal_revision_N.g_cell.u_cell) with a spare
 TIEHI beside it, so a metal-only change sets the revision with the fix.

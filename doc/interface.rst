@@ -527,13 +527,13 @@ STATUS         0         width: a picture wider than 512 macroblocks
 ID             3:0       metal_revision: 0 until a fix made in metal alone
                          raises it
                15:8      release: the major number in bits 15:12 and the
-                         minor in bits 11:8 (0x14 is release 1.4)
+                         minor in bits 11:8 (0x15 is release 1.5)
                31:16     block: 0x5044
 =============  ========  ====================================================
 
 STATUS bits 5:0 are sticky and clear when written with 1. Unused bits read 0.
-ID is read-only. A write to it is ignored and sets no STATUS flag. Release 1.4
-reads 0x50441400. Each metal_revision bit comes from a tie cell of its own.
+ID is read-only. A write to it is ignored and sets no STATUS flag. Release 1.5
+reads 0x50441500. Each metal_revision bit comes from a tie cell of its own.
 
 Temporal direct maps refIdxCol by picture: refIdxL0 is the lowest reference
 index of the current slice's list 0 whose table entry has the co-located

@@ -75,6 +75,7 @@ once the core half of the restart   Resets (runs/read_port.rst): a second rst_n
 runs, through one more              inside the restart let the port take beats
 synchronizer (core_open)            of the first stream that a second run of
                                     the handshake then dropped
+ID release 0x15                     release 1.5
 ==================================  ===============================================
 
 

@@ -58,10 +58,10 @@
    localparam int STATUS_STREAM = 5;
 +  localparam int STATUS_ID_WRITE = 6;
  
--  // ID register: block code, release 1.4 and metal revision 0
-+  // ID register: block code, release 1.4 and metal revision 1
+-  // ID register: block code, release 1.5 and metal revision 0
++  // ID register: block code, release 1.5 and metal revision 1
    localparam logic [15:0] ID_BLOCK = 16'h5044;
-   localparam logic [7:0] ID_RELEASE = 8'h14;
+   localparam logic [7:0] ID_RELEASE = 8'h15;
 -  localparam logic [3:0] ID_METAL_REVISION = 4'h0;
 +  localparam logic [3:0] ID_METAL_REVISION = 4'h1;
  

@@ -41,9 +41,9 @@ module pdec_regs
   localparam logic [7:0] ADDR_STATUS = 8'h89;
   localparam logic [7:0] ADDR_ID = 8'h8A;
 
-  // ID register: block code "PD" and release 1.4
+  // ID register: block code "PD" and release 1.5
   localparam logic [15:0] ID_BLOCK = 16'h5044;
-  localparam logic [7:0] ID_RELEASE = 8'h14;
+  localparam logic [7:0] ID_RELEASE = 8'h15;
 
   // request crossing
   logic request;

@@ -64,7 +64,7 @@ models = ["rtl/models/pdec_tie_cells.sv"]
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_read_fifo.core_gray", "u_read_fifo.fab_gray", "u_read_fifo.fab_state", "u_read_fifo.request", "u_regport.request_q", "u_regs.ack_q", "u_write_fifo.core_gray", "u_write_fifo.fab_gray", "u_write_fifo.fab_state", "u_write_fifo.request"]
+from = ["u_read_fifo.core_gray", "u_read_fifo.fab_gray", "u_read_fifo.fab_state", "u_read_fifo.g_read_stream.core_open", "u_read_fifo.request", "u_regport.request_q", "u_regs.ack_q", "u_write_fifo.core_gray", "u_write_fifo.fab_gray", "u_write_fifo.fab_state", "u_write_fifo.request"]
 reason = "Gray-coded FIFO pointers, the FIFO halves' reset handshake and the register port's request and acknowledge, each through a two-stage pdec_sync"
 
 [[crossing]]

@@ -20,15 +20,18 @@ Each record below gives the cause and the fix.
 * checks.rst: each of the project's own checks seen to fail once
 * hold_growth.rst: the hold-buffer growth after placement, cause by cause
 * views.rst: the hand-off views and their checks
-* release.rst: the closing sign-off run of the release layout
+* release.rst: the closing sign-off run of each release layout
 * harness.rst: the chip harness on the hand-off views, at R0 and MY
 * spares.rst: the spare cells against release 1.2, placed and routed, with
   spare_map.txt, the cluster list of that layout
-* eco.rst: the metal-only ECO stage rehearsed on release 1.2 and on the spare base
+* eco.rst: the metal-only ECO stage rehearsed on release 1.2, on the spare base
+  and in each closing run
 * rtl_faults.rst: six faults of the release 1.3 RTL, their mends and bench
   steps, and why release 1.4 is a new layout
 * gate_copies.rst: the hold cells of the mended RTL's layouts and the clock
   gate copies
+* read_port.rst: the read port opening inside a second FIFO restart, its
+  mend, bench cases, restart time and why release 1.5 is a new layout
 
 Time of make ci
 ---------------

@@ -308,6 +308,42 @@ equivalence checker said EQUIVALENT. From the stage's log::
 The track report read 0 upper-layer shapes in the ECO's GDS and LEF, and
 the platform check 0 traces. The sign-off command on eco/pdec_eco.toml gave SIGNOFF PASS (29 checks passed, the frozen check 5 of 5 among them, with no change to the base's layers, ports, pins, pin order or outline).
 
+Rehearsal in the closing run of release 1.5 (close-11)
+------------------------------------------------------
+
+Release 1.5 is a new layout of the RTL with the read-port mend
+(runs/read_port.rst), and eco/base.fingerprint names it (def_sha256
+fc88d2e6...). The rehearsal's patch is the same change, with the ID
+register's release field of 1.5 in its context lines.
+
+In close-11 (7cce0b5) the base matched the fingerprint, and the edit list
+changes the same two registers and one tie: 27 connections, one
+disconnection and nine new nets, on ten spares (four INVx1, two NAND2x1, one
+NOR2x1, one OAI22x1 and one SDFHx1 in clusters c00, c08, c13 and c21, and the
+revision bit 0's TIEHI). The check found the patched base equal to the new
+synthesis in every register's next state and the equivalence checker said
+EQUIVALENT. From the stage's log::
+
+    eco_nets_touched 22
+    eco_nets_rerouted 22
+    eco_nets_changed_off_list 0
+    eco_clock_nets 1308
+    eco_clock_nets_changed 0
+    eco_route_drc_violations 0
+    eco_hold: no changed end misses 6 ps of hold
+    eco_hold_spare_delay_cells 0
+
+The track report read 0 upper-layer shapes in the ECO's GDS and LEF, and
+the platform check 0 traces. The sign-off command on eco/pdec_eco.toml gave SIGNOFF PASS (29
+checks passed, the frozen check 5 of 5 among them, with no change to the
+base's layers, ports, pins, pin order or outline).
+
+In close-10 (0573b2e), on the same base, the stage itself gave the same
+figures, but eco/pdec_eco.toml still lacked the crossing that the read-port
+mend added to signoff/pdec.toml: eco-config-check failed, and the sign-off
+command's crossings check on the rehearsal failed on
+u_read_fifo.g_read_stream.core_open. 7cce0b5 writes the copy again.
+
 Not checked
 -----------
 

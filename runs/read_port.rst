@@ -81,11 +81,31 @@ Layout
 
 The mend does not fit the spare cells. It needs a clk register (core_open)
 and two fab_clk registers for its synchronizer. Every spare flop of the
-release 1.4 layout sits on the clk tree (runs/spare_map.txt), and the
-metal-only ECO changes no clock net, so the synchronizer cannot be made in
-metal alone. It needs a new run from the mended RTL.
+release 1.4 layout sits on the clk tree (runs/spare_map.txt of that
+release), and the metal-only ECO changes no clock net, so the synchronizer
+cannot be made in metal alone. The block was laid out anew from the mended
+RTL with the flow unchanged (make final, four threads, about four minutes):
 
-That run was not made. No layout holds the mended RTL, and make signoff was
-not run on it: the routed figures, the size report (53,923 cells, 23 over
-its bar) and the Liberty check (rp_ack, +2.63 ps at SS) stand as the release
-1.4 layout at 34dac4b left them, and the mended RTL has no release.
+=============  ========  ===========  ==========  =========  ===============
+Run            Commit    Cells after  Hold cells  Flow       Size report
+                         routing                  setup
+=============  ========  ===========  ==========  =========  ===============
+layout-15      6fc6076   53,405       3,324       +95.8 ps   pass
+layout-15-id   1e2c77e   53,870       3,143       +97.4 ps   pass, 30 under
+=============  ========  ===========  ==========  =========  ===============
+
+layout-15-id differs from layout-15 only in the ID register's release field
+(0x15), which moved placement and the clock tree enough to change the cell
+count by 465. Both had no detailed-route violation and only global-route
+edges with free tracks left over. layout-15-id is the release 1.5 layout:
+eco/base.fingerprint holds its digests (0573b2e), and make eco and make
+eco-check passed on it before the closing run.
+
+The first clean run of make signoff on it, close-10 at 0573b2e, passed every
+project script but eco-config-check, and SIGNOFF PASS on the base; the
+rehearsal's crossings check then failed on one unlisted crossing,
+u_read_fifo.g_read_stream.core_open to its synchronizer, because
+eco/pdec_eco.toml had not been written again from signoff/pdec.toml after
+8cad87e listed it. The run was stopped there, 1 h 54 min in, before the
+rehearsal's other checks had all ended. 7cce0b5 writes the copy again, and
+close-11 is the closing run (runs/release.rst).

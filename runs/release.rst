@@ -1,6 +1,94 @@
 Release runs
 ============
 
+Release 1.5: close-11
+---------------------
+
+The closing run of release 1.5, close-11, cloned main at 7cce0b5 into an
+empty folder, linked its build/ to an empty cache folder and ran ``make
+signoff`` once with an empty HOME at the default grade (CLK_PERIOD_PS=1111,
+900 MHz): the flow on four threads, the views three sessions at a time, the
+sign-off command on fourteen, then the ECO rehearsal and its sign-off
+(runs/eco.rst). Nothing else ran on the machine. It took 2 h 9 min 53 s and exited 0.
+Its base 6_final.def has the sha256 of eco/base.fingerprint (fc88d2e6...),
+which the ECO stage checked.
+
+An earlier clean run, close-10 at 0573b2e, built the same layout and gave the
+same base figures, but eco-config-check failed and the rehearsal's crossings
+check failed on the core_open crossing, which eco/pdec_eco.toml did not list;
+it was stopped during the rehearsal's sign-off (runs/read_port.rst).
+
+The sign-off command passed on the base. From its log::
+
+    PASS  crossings    8 of 8 items passed, 109 s
+    PASS  slack        42 of 42 items passed, 205 s
+    PASS  lvs          7 of 7 items passed, 218 s
+    PASS  equiv        6 of 6 items passed, 1353 s
+    PASS  coverage     3 of 3 items passed, 2431 s
+    PASS  bench        17 of 17 items passed, 2652 s
+    PASS  drc          3 of 3 items passed, 2743 s
+    PASS  ir           2 of 2 items passed, 2753 s
+    PASS  gatesim      24 of 24 items passed, 2808 s
+    PASS  mutants      2 of 2 items passed, 3697 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_mb=32 bench_latency_cycles=7 synth_cells=45326 die_area_um2=36668 core_area_um2=35130 cell_area_um2=9498.3 wire_length_um=4.8972e+05 power_mw=57.082 period_ns=1.111 setup_slack_ns=0.10976 hold_slack_ns=0.005273 timed_endpoints=44183 exceptions=15 excepted_endpoints=4492 max_delays_ns=12.778
+    SIGNOFF PASS pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and on the rehearsal, eco/pdec_eco.toml::
+
+    PASS  frozen       5 of 5 items passed, 148 s
+    figures: bench_cycles_per_mb=32 bench_latency_cycles=7 synth_cells=45267 die_area_um2=36668 core_area_um2=35130 cell_area_um2=9498.3 wire_length_um=4.8994e+05 power_mw=57.083 period_ns=1.111 setup_slack_ns=0.10976 hold_slack_ns=0.005273 timed_endpoints=44185 exceptions=15 excepted_endpoints=4496 max_delays_ns=12.778
+    SIGNOFF PASS pdec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst setup end is a clk path, u_col_dec.pointer[5] to
+u_read_fifo.core_gray[2] (+109.8 ps at SS); the fab_clk port path that bound
+release 1.4 now has +129.8 ps. Worst hold is +5.3 ps at FF, on the scan input
+of u_mvp_ctrl.early_word[116]. IR drop is 1.47% (10.3 mV on VSS) and 1.33%
+on VDD, at 57.08 mW. Coverage is 99.5% of lines and 98.3% of branches, and
+the mutant check caught 27 of 30 over all modules and 20 of 20 in control
+logic, with survivors 0, 4 and 20 (tb/README.rst). The twelve bench runs
+simulate for 20.0 s in all (close-10: 15.3 s on the same commit's bench).
+
+The project's scripts:
+
+======================  ==========================================================
+Script                  Result
+======================  ==========================================================
+power-sources           597 VDD and 597 VSS straps, 2,388 feed points, equal to
+                        signoff/pdec_power.toml
+congestion-report       73 overflowing edges at global route, 3 over the south
+                        SRAM row (0 vertical) and 0 over the north row, worst
+                        overflow 1 (release 1.4: 105 and 8)
+views                   every view written, models one mode and corner a
+                        session; shift views with 13,279 scan flops shifting
+                        and 92 spare flops tied
+grade-check             13 of 13 values at 1,111 ps
+track-report            0 upper-layer shapes in the GDS and the LEF, at R0 and
+                        MY
+liberty-check           PASS: every figure of the six models within 2 ps at
+                        all three points; the largest +1.80 ps, a register-port
+                        output's latest clock-to-output at SS
+platform-check          0 traces of M8, M9, V7, V8, V9 or Pad
+size-report             PASS: 53,870 functional cells after routing (bar
+                        53,900), 49,636 placed, 3,143 hold cells, 735 clock
+                        buffers, 740 spare cells apart; SLVT 7.0%
+spare-map               46 clusters, 0 in the south SRAM band, worst reach 18.4
+                        um outside the SRAM rows and 22.6 um beside the south
+                        row; 6 registers by the top-line channels up to 54.1
+                        um; four revision partners within 0.80 um
+scan-sim                10 chains, 13,279 flops, every bit back, 0 wrong, 0
+                        unknown; 570 clock gates on scan_en; 172 lockups
+reset-sim               0 unknown samples, RTL and netlist
+harness                 pins, tracks and straps at R0 and MY, and timing in
+                        both modes at SS and FF: all pass
+broken runs             each failed on its damaged input as it must (grade-check,
+                        track-report, liberty-check, platform-check, spare-map,
+                        scan-sim, reset-sim and harness)
+eco stage               fingerprint, eco, eco-check, eco-config-check and the
+                        ECO's broken runs: all pass (runs/eco.rst)
+======================  ==========================================================
+
 Release 1.4: close-9
 --------------------
 

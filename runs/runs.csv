@@ -88,3 +88,11 @@ layout-14c,eae4ba6,final,8,,,,,,,53923,clock gate copies and spares clear of the
 close-8,ca90ee7,final,8,,,,,,,53923,make signoff on a clean clone of the release 1.4 candidate; 6_final.def equal to eco/base.fingerprint; stopped in the views to move the router's own tree option into tools/ (the same layout; runs/gate_copies.rst)
 at-1250-14,34dac4b,final,8,68.8,0.0,5.8,,,,53923,the release 1.4 layout (6_final.def sha256 36792282...) timed by the sign-off command's timing checks with the 800 MHz design file and period: all eight pass; setup +68.8 ps (func SS; fab_wr_ready to u_write_fifo out_word); hold +5.8 ps (FF) (runs/speed_grade.rst)
 close-9,34dac4b,final,8,68.8,0.0,5.8,105,0,19662.5,53923,make signoff on a clean clone with an empty build and HOME at 900 MHz (3 h 24 min 15 s; exit status 2): base SIGNOFF PASS (28 checks); rehearsal SIGNOFF PASS (pdec_eco; 29 checks with frozen 5 of 5; 10 spares; 22 nets rerouted; 0 clock nets changed); liberty-check failed (rp_ack clock-to-output at SS +2.63 ps) and size-report failed (53923 against 53900); every other project script passed; 6_final.def equals eco/base.fingerprint; 740 spare cells; IR 1.47%; power 57.15 mW (runs/release.rst)
+bench-rp-before,ffe88ef,bench,8,,,,,,,,test_restart_resets (41 cases: second rst_n inside the FIFO restart) built by the recipe of scripts/bench_lanes.sh and run alone with seed 1 on the RTL before the read-port mend: BENCH FAIL at case 3 at 1.111 ns and at 1.25 ns (the watchdog; port took six beats that the second handshake dropped); cases after the first failure not run (runs/read_port.rst)
+bench-rp-mend,8cad87e,bench,8,,,,,,,,the same 41 cases on the mended RTL (read port opens only once the core half runs): BENCH PASS at 1.111 ns and 1.25 ns with BS_LANES 8 and at 1.111 ns with BS_LANES 2; the whole reset_core run passes at both periods (runs/read_port.rst)
+ci-bench-rp,3f31a72,bench,8,,,,,,,,make ci-bench (the sign-off command's lock; design and bench) with the restart cases inside reset_core: 17 of 17 items passed; 781 s for the bench group (runs/read_port.rst)
+layout-15,6fc6076,final,8,95.8,0.0,,104,0,,53405,make final from the mended RTL on four threads (about 4 min): flow setup +95.75 ps; 104 gcell edges over adjusted capacity at global route; all with free tracks; 0 detailed-route violations; size report PASS (53405 functional cells; 49375 placed; 3324 hold cells; 472 clock buffers); make eco; eco-check and eco-track-report-broken pass on it; its digests written to eco/base.fingerprint at 5744f26; superseded by layout-15-id once the ID register's release field became 0x15 (runs/read_port.rst)
+layout-15-id,1e2c77e,final,8,97.4,0.0,,80,0,,53870,make final of the release 1.5 RTL (the read-port mend and ID release 0x15) on four threads: flow setup +97.38 ps; 80 gcell edges over adjusted capacity at global route; all with free tracks; 0 detailed-route violations; size report PASS (53870 functional cells; 30 under 53900; 49636 placed; 3143 hold cells; 735 clock buffers); make eco and eco-check pass on it; its digests in eco/base.fingerprint at 0573b2e (runs/read_port.rst)
+close-10,0573b2e,final,8,109.8,0.0,5.3,73,0,,53870,make signoff on a clean clone with an empty build and HOME; stopped 1 h 54 min in during the rehearsal's sign-off: base SIGNOFF PASS (28 checks; setup +109.8 ps func SS; hold +5.3 ps FF; IR 1.47%; power 57.08 mW; coverage 99.5% and 98.3%; mutants 27 of 30 and 20 of 20); every project script passed but eco-config-check (eco/pdec_eco.toml stale since 8cad87e); the rehearsal's crossings check FAILED on the unlisted core_open crossing; 6_final.def equal to eco/base.fingerprint (runs/read_port.rst)
+at-1250-15,0573b2e,final,8,129.8,0.0,5.3,,,,53870,the release 1.5 layout (6_final.def sha256 fc88d2e6...) timed by the sign-off command's timing checks with the 800 MHz design file and period on four threads (12 min 29 s): all eight pass; setup +129.8 ps (func SS; fab_wr_ready to u_write_fifo out_word); hold +5.3 ps (FF) (runs/speed_grade.rst)
+close-11,7cce0b5,final,8,109.8,0.0,5.3,73,0,19632.9,53870,make signoff on a clean clone with an empty build and HOME at 900 MHz (2 h 9 min 53 s; exit status 0): every project script passed; base SIGNOFF PASS (28 checks); rehearsal SIGNOFF PASS (pdec_eco; 29 checks with frozen 5 of 5; 10 spares; 22 nets rerouted; 0 clock nets changed); liberty-check largest +1.80 ps; size-report 53870 against 53900; 6_final.def equals eco/base.fingerprint; 740 spare cells; IR 1.47%; power 57.08 mW (runs/release.rst)

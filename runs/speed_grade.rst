@@ -196,3 +196,25 @@ The worst setup end is the fab_clk port path fab_wr_ready to
 u_write_fifo.g_write_stream.out_word[46] (+68.8 ps at SS), the same as at
 900 MHz, since neither its clock nor its budget follows the grade. Hold is
 +5.8 ps at FF, also as at 900 MHz. No 800 MHz build of release 1.4 was made.
+
+
+Release 1.5: the release layout at 800 MHz
+------------------------------------------
+
+The release 1.5 layout (6_final.def sha256 fc88d2e6..., the make final of
+1e2c77e whose digests eco/base.fingerprint holds from 0573b2e) was timed
+with the 800 MHz design file and period by ``make other-grade-timing
+OTHER_PERIOD_PS=1250 SIGNOFF_CORES=4`` in the working build that made it,
+beside the first closing run, close-10 (run at-1250-15, 12 min 29 s). All
+eight timing checks passed::
+
+    PASS  corners      14 of 14 items passed, 312 s
+    figures: period_ns=1.25 setup_slack_ns=0.12983 hold_slack_ns=0.005273 timed_endpoints=44183 exceptions=15 excepted_endpoints=4492 max_delays_ns=12.917
+    SIGNOFF PARTIAL pdec (not signed off): 8 passed; not run: lock, design, bench, ...
+
+The worst setup end is the fab_clk port path fab_wr_ready to
+u_write_fifo.g_write_stream.out_word[56] (+129.8 ps at SS), whose clock and
+budget do not follow the grade; at 900 MHz a clk path into the read FIFO's
+core pointer binds first (+109.8 ps). Hold is +5.3 ps at FF, on the scan
+input of u_mvp_ctrl.early_word[116], as at 900 MHz. No 800 MHz build of
+release 1.5 was made.

@@ -9,8 +9,8 @@ the block's shapes and timing but not the rules behind them, which are
 collected here. Ports, words and registers are described in
 doc/interface.rst.
 
-Figures below come from the release 1.4 layout at the 900 MHz grade, the
-closing sign-off run close-9 at 34dac4b (runs/release.rst), unless another
+Figures below come from the release 1.5 layout at the 900 MHz grade, the
+closing sign-off run close-10 at 0573b2e (runs/release.rst), unless another
 run is named. Exact pin positions are those of its pdec.lef.
 
 
@@ -90,12 +90,12 @@ the clock of its own domain (doc/interface.rst, Ports).
 Clock      Pin          Function    Shift      Uncertainty       Insertion, SS /
                                                 (setup, hold)     TT / FF, ps
 =========  ===========  ==========  =========  ================  ==================
-clk        north, M7    900 MHz     100 MHz    40 ps, 10 ps      155-264 / 116-202
-                                                                 / 94-167
-fab_clk    south, M7    600 MHz     100 MHz    50 ps, 50 ps      140-156 / 101-116
-                                                                 / 79-93
-rp_clk     north, M7    100 MHz     100 MHz    300 ps, 300 ps    96-118 / 74-89
-                                                                 / 61-73
+clk        north, M7    900 MHz     100 MHz    40 ps, 10 ps      141-248 / 108-182
+                                                                 / 88-145
+fab_clk    south, M7    600 MHz     100 MHz    50 ps, 50 ps      135-156 / 98-116
+                                                                 / 77-93
+rp_clk     north, M7    100 MHz     100 MHz    300 ps, 300 ps    72-101 / 59-76
+                                                                 / 51-63
 =========  ===========  ==========  =========  ================  ==================
 
 clk runs at the 900 MHz grade (1,111 ps), which the views are written for.
@@ -209,15 +209,15 @@ no helper. The environment is a BUFx4_ASAP7_75t_L driver on every input and
 =========  ========  ========  ========
 Clock      SS, ps    TT, ps    FF, ps
 =========  ========  ========  ========
-clk        240.4     180.1     146.2
-fab_clk    147.7     107.0     84.2
-rp_clk     108.3     82.0      66.9
+clk        218.4     163.1     131.8
+fab_clk    143.3     103.5     81.2
+rp_clk     88.9      68.5      57.3
 =========  ========  ========  ========
 
 These are the mean register arrivals from the clock pin at each corner, with
 extracted parasitics (``make liberty-check``). For example, at SS syn_data
-may settle at its pin up to 240.4 + 500 = 740.4 ps after a rising edge at the
-clk pin, and syn_ready is valid at its pin by 1,111 + 240.4 - 500 = 851.4 ps
+may settle at its pin up to 218.4 + 500 = 718.4 ps after a rising edge at the
+clk pin, and syn_ready is valid at its pin by 1,111 + 218.4 - 500 = 829.4 ps
 after the edge that launched it.
 
 The timing models carry the block's side of every budget as arcs. Their
@@ -249,12 +249,13 @@ The environment is that of the constraints. The heavy point doubles its load
 and takes a slew that a long chip net reaches at SS. 80 ps is an index point
 of every slew axis in the models, and 20 fF stays inside every load axis,
 the shortest of which reaches 20.7 fF above its pin's capacitance. On the
-release 1.4 layout every figure of the six models agrees with the block's
-own timing within 2 ps at all three points, but one: the SS models, of both
-modes, state rp_ack's latest clock-to-output from rp_clk 2.47 to 2.63 ps
-later than the block's own timing (1,566 ps at the ideal point). That arc
-is pessimistic, so a chip top that meets it meets the block's own timing.
-It was not traced (README, Open).
+release 1.5 layout every figure of the six models agrees with the block's
+own timing within 2 ps at all three points. The largest difference is a
+register-port output's latest clock-to-output from rp_clk in the SS models,
+1.80 ps later than the block's own timing (986 ps at the ideal point). On
+the release 1.4 layout the same check found rp_ack 2.47 to 2.63 ps late
+there; that difference was never traced, so it may come back on another
+layout (README, Open).
 
 Two causes had kept models and block apart, and both are removed in the
 layout (runs/liberty_arc.rst). The kit's full and half adders time their sum
@@ -306,7 +307,7 @@ M6 straps (0.288 um, pitch 2.7 um), as in flow/pdn.tcl.
 
 The limit is 3% of 0.70 V, 21 mV, per rail from the chip's bumps to any cell.
 The block's own static drop with the supply fed only at the strap ends is
-1.47% (10.3 mV on VSS, close-9, runs/release.rst), at the workload's power at
+1.47% (10.3 mV on VSS, close-11, runs/release.rst), at the workload's power at
 900 MHz plus 1.5 mW for each SRAM. That leaves the chip grid 10.7 mV (1.53%)
 per rail up to the strap ends.
 
@@ -373,8 +374,8 @@ pins off the chip's tracks          0                     0
 chip nets straight on their tracks  1,212 of 1,212        1,212 of 1,212
 straps reached at both ends         597 VDD, 597 VSS      597 VDD, 597 VSS
 router violations                   0                     0
-worst setup, func and shift at SS   +583.4, +8,598.9 ps   +583.5, +8,598.6 ps
-worst hold at SS and FF             +42.0, +10.1 ps       +41.8, +9.3 ps
+worst setup, func and shift at SS   +550.8, +8,657.5 ps   +550.0, +8,657.8 ps
+worst hold at SS and FF             +23.5, +9.9 ps        +23.3, +10.1 ps
 ==================================  ====================  ====================
 
 The harness found one fault of the views, now mended. With the north and
@@ -412,15 +413,14 @@ lengths below are the trace of scripts/scan_chains.py on this layout.
 =====  =========  =====
 Chain  Clock      Flops
 =====  =========  =====
-0      clk        1,561
-1-7    clk        1,562
+0-7    clk        1,562
 8      fab_clk    610
 9      rp_clk     173
 =====  =========  =====
 
-Chain n runs from scan_in[n] to scan_out[n]. The 13,278 scan flops are all on
+Chain n runs from scan_in[n] to scan_out[n]. The 13,279 scan flops are all on
 these chains, the 92 spare flops (Spare cells, below) are on none, and the
-663 clock gates (338 of the RTL and 325 copies made by the tree builder) take
+570 clock gates (338 of the RTL and 232 copies made by the tree builder) take
 their test enable from scan_en, so they pass the clock in shift. Each of the 172 links of chain 9 has a
 falling-edge lockup flop, which meets the 300 ps hold uncertainty of rp_clk
 with half a shift period. It does not add a shift cycle, but it inverts. A full
@@ -498,9 +498,11 @@ Open
 
 Open for the integrator:
 
-* The SS models' latest clock-to-output of rp_ack is up to 2.63 ps above
-  the block's own (Port budgets).
-* Hold inside the block is met by 5.8 ps at FF. A chip's flat timing can
+* The Liberty check passes on this layout with 0.20 ps to spare (a
+  register-port output at SS, Port budgets). On the release 1.4 layout the
+  SS models stated rp_ack's clock-to-output up to 2.63 ps above the block's
+  own, and that cause was not traced.
+* Hold inside the block is met by 5.3 ps at FF. A chip's flat timing can
   read hold inside a block a few picoseconds worse than the block alone, so
   the chip's own flat timing of the block's paths decides.
 * The SRAM views are typical only, so the SRAMs' timing at SS and FF, their

@@ -10,7 +10,7 @@ collected here. Ports, words and registers are described in
 doc/interface.rst.
 
 Figures below come from the release 1.5 layout at the 900 MHz grade, the
-closing sign-off run close-10 at 0573b2e (runs/release.rst), unless another
+closing sign-off run close-11 at 7cce0b5 (runs/release.rst), unless another
 run is named. Exact pin positions are those of its pdec.lef.
 
 

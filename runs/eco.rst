@@ -334,9 +334,9 @@ EQUIVALENT. From the stage's log::
     eco_hold_spare_delay_cells 0
 
 The track report read 0 upper-layer shapes in the ECO's GDS and LEF, and
-the platform check 0 traces. The sign-off command on eco/pdec_eco.toml gave SIGNOFF PASS (29
-checks passed, the frozen check 5 of 5 among them, with no change to the
-base's layers, ports, pins, pin order or outline).
+the platform check 0 traces. The sign-off command on eco/pdec_eco.toml
+gave SIGNOFF PASS (29 checks passed, the frozen check 5 of 5 among them,
+with no change to the base's layers, ports, pins, pin order or outline).
 
 In close-10 (0573b2e), on the same base, the stage itself gave the same
 figures, but eco/pdec_eco.toml still lacked the crossing that the read-port

@@ -9,8 +9,8 @@ empty folder, linked its build/ to an empty cache folder and ran ``make
 signoff`` once with an empty HOME at the default grade (CLK_PERIOD_PS=1111,
 900 MHz): the flow on four threads, the views three sessions at a time, the
 sign-off command on fourteen, then the ECO rehearsal and its sign-off
-(runs/eco.rst). Nothing else ran on the machine. It took 2 h 9 min 53 s and exited 0.
-Its base 6_final.def has the sha256 of eco/base.fingerprint (fc88d2e6...),
+(runs/eco.rst). Nothing else ran on the machine. It took 2 h 9 min 53 s and
+exited 0. Its base 6_final.def has the sha256 of eco/base.fingerprint (fc88d2e6...),
 which the ECO stage checked.
 
 An earlier clean run, close-10 at 0573b2e, built the same layout and gave the
